@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. A second reading of the plan against the
+requirements found four more cases (R10 to R13). Each row gives the failing
+case, its severity, the fix, and the test or run that covers it. The status
+column says what has been run on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 25 22 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - high
+     - Sorter entries and per-rank bests had no empty state. An all-zero
+       user never loaded a best, a port with beam 1 at power 5 and the rest at
+       0 never took beam 0, and a user with no compatible pair was reported
+       as rank 4 with no beams.
+     - Valid bits on sorter entries and found bits on the bests, cleared per
+       port and per search. An empty entry takes any beam. Ranks never found
+       are skipped.
+     - Bench run ``directed`` with the cases zero (rank 4, code 194),
+       beam1 (candidates 1, 0, 2, 3), const1000 (rank 1, port 0, beam 0) and
+       a random user at T = 0.
+     - see runs/
+   * - R2
+     - high
+     - A drop cleared only the correlator, pair test and search. The dropped
+       user's port-1 candidates could then start pair (0,1) on macros that
+       the next user was writing.
+     - A drop clears the squarer and accumulator pipeline, the sorter lists
+       and the port-done flags too, in the same cycle. An RTL assertion
+       checks that no macro is read and written in one cycle.
+     - Bench run ``framing``: user A dropped by ``s_axis_tuser`` on the
+       first beat of ports 1, 2 and 3 and by a missing ``s_axis_tlast`` on
+       beat 511 of each port, user B on the next beat, checked against the
+       model. The assertion is live in every run.
+     - see runs/
+   * - R3
+     - high
+     - The outline was to be sized from the first synthesis, which is 20 to
+       40% smaller than the routed netlist. The macro row then did not fit
+       and the routed design landed near 62%.
+     - Size the outline from synthesis times the growth measured on a trial
+       run to routing, and fix it at RTL freeze from a routed run. Narrow the
+       channels rather than change the utilization.
+     - Trial run to routing before freeze. The floorplan check reports the
+       utilization and core width.
+     - open until the first routed run
+   * - R4
+     - medium
+     - The macro inputs need 50 ps of hold at every corner plus 8 ps of
+       uncertainty. With a separate macro clock branch, about 1,000 to 4,400
+       hold buffers were needed.
+     - SRAM clock pins on the register tree, 30 to 40 ps early. Hold buffers
+       counted in the cell budget.
+     - FF hold report on ``wd_in``, ``addr_in``, ``we_in``, ``ce_in``
+       after the clock tree, then sign-off hold at FF.
+     - not run yet (no clock tree)
+   * - R5
+     - medium
+     - M6 and M8 both run horizontally, so short M7 straps where they met
+       left most of the lower grid, macros included, unconnected.
+     - Full-height M7 straps at a coarse pitch crossing M6 and M8, with the
+       kit's cut pitches.
+     - ``check_power_grid`` on VDD and VSS in the flow (CI), then sign-off
+       grid and ir with 2.5 mW per SRAM.
+     - see runs/
+   * - R6
+     - medium
+     - The sticky framing-error bit lived in the core, so a W1C came back
+       with the next refresh. A core reset during a status capture could
+       leave a torn REPORTS value readable.
+     - Sticky bit in the ring node, set on a new DROPPED count, cleared by
+       W1C, set wins. The ring's copy of the core reset clears the shadow.
+     - Bench run ``ring``: a drop, W1C, reads in the next ring cycle and 20
+       later. Bench run ``reset_min``: core reset in each core cycle around
+       a status transfer, then a REPORTS read.
+     - see runs/
+   * - R7
+     - medium
+     - Handshake outputs from flops with synchronous reset still handed over
+       a transfer in the cycle that the reset pin fell.
+     - Replaced by the fix of R10: the reset's assertion is synchronized too,
+       the three handshake outputs are cleared one cycle before the logic
+       behind them, and no port takes a transfer while its logic is in
+       reset.
+     - A bench monitor in every run fails on a handshake from the third
+       edge after a reset pin falls until the pin rises, with resets at
+       random phases in mid-traffic.
+     - see runs/
+   * - R8
+     - medium
+     - After a core reset alone the core took a user before the resent
+       configuration arrived, so the user ran on default T, s and ENABLE.
+     - The core holds ``s_axis_tready`` low after its own reset, or the
+       ring's, until it has taken a configuration word.
+     - Bench run ``reset_core``: T, s and ENABLE programmed off their
+       defaults, ``rst_n`` pulsed alone at 40 ns, a user offered from the
+       first cycle after, its report's T and s checked.
+     - see runs/
+   * - R9
+     - medium
+     - The LANES = 1 latency left out the pair test and the search, and its
+       interval was not given.
+     - A table of latency and interval for LANES = 1, 2 and 4 in the plan.
+       Only 2 and 4 meet both bounds.
+     - Bench run ``workload`` prints both figures, compared with the plan's
+       table.
+     - see runs/
+   * - R10
+     - high
+     - With the reset's assertion asynchronous, ``rst_n`` falling late in a
+       cycle cleared the synchronizer and, through the AND gate, dropped
+       ``m_axis_tvalid`` just before the packer's clock edge. Under the port
+       budgets that path has 941 - 28 - 470 - 470 = -27 ps before any gate,
+       and timing does not follow the clear arc. ``s_axis_tready`` and
+       ``ring_out_valid`` had the same fault.
+     - Both edges of each reset pass the domain's synchronizer. The second
+       stage clears the three handshake flops, the third (a cycle later)
+       resets the logic. The AND gates are gone, so every output changes
+       only on its own clock.
+     - The R7 monitor. Sign-off timing now covers every output path.
+     - see runs/
+   * - R11
+     - medium
+     - In test mode both domains run on ``clk``. A core status flop launches
+       into a ring shadow flop whose clock passes the clock mux and the ring
+       tree, so capture can take the new value. Functional timing had
+       ``set_false_path -hold`` on every crossing and shift timing checked
+       only the scan inputs, so hold on these paths was checked nowhere.
+     - The ``shift`` constraints set ``test_mode`` to 1, leave ``scan_en``
+       free and carry none of the functional crossing exceptions, so data
+       and scan paths are both held on the common clock.
+     - Sign-off hold in mode ``shift`` at the fast corner.
+     - constraints written. Hold not run yet (no clock tree)
+   * - R12
+     - medium
+     - After software had cleared the framing error, a ring reset alone
+       returned the shadow to 0 while the core still held DROPPED = 5. The
+       first status word then looked like a new drop and set the bit again.
+     - The first status word after a ring reset loads the shadow without
+       setting the bit. After a core reset alone the shadow is cleared and
+       compared with zero as before.
+     - Bench run ``reset_ring``: drops, W1C, ``ring_rst_n`` pulsed alone,
+       STATUS read back as 0.
+     - see runs/
+   * - R13
+     - medium
+     - With ENABLE cleared during user A, the source abandons A and sends
+       user B's first beat. One rule started B, the other stopped input once
+       A had ended, which lost B's first beat and discarded the rest of B
+       without counting it.
+     - Every taken beat with ``s_axis_tuser`` starts a user, ENABLE or not.
+       ``s_axis_tready`` falls only after that user has ended or been
+       dropped. The specification and the model follow this rule.
+     - Bench run ``enable``: ENABLE cleared in user A, B's first beat sent
+       instead of A's next, B reported.
+     - see runs/

@@ -1,0 +1,278 @@
+Pielinen-SRSA plan
+==================
+
+Pielinen-SRSA is the sounding aggregator of a 64T64R massive-MIMO radio unit.
+A user terminal sounds its four transmit ports on separate symbols, so their
+relative phases are unknown. The block takes the beamspace spectra of the four
+ports, finds each port's four strongest beams, correlates every pair of
+candidate beams across ports, and reports the largest set of ports and beams
+that the radio can serve together. The radio unit chip carries two copies,
+one per 100 MHz carrier, so nothing in the block is particular to a chip.
+
+The block is a flat ASAP7 macro clocked at 1.0625 GHz (941 ps), with eight
+256 x 128 SRAMs (``fakeram_256x128``) and about 50,000 placed cells. What is
+seen at the pins and registers is specified in the interface document
+(Pielinen-SRSA interface). The ports between units are in the units note
+(Pielinen-SRSA units). This plan covers how the block is built and why.
+
+Data flow
+---------
+
+A user is four ports of 512 beats, one port after the other. Each beat holds
+four subbands of one beam, so a beam is 16 beats and a port 32 beams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - What it does
+   * - ingest
+     - ``srsa_ingest``
+     - Input registers, handshake and framing, write addressing, the
+       configuration snapshot and the user sequence number
+   * - power
+     - ``srsa_power``
+     - Eight 16-bit squarers with Dadda reduction and the 38-bit beam power
+       accumulator
+   * - sorter
+     - ``srsa_sorter``
+     - The four strongest beams of each port, ties to the lower beam
+   * - memory
+     - ``srsa_membank``, ``srsa_sram``
+     - The eight macros, write and read arbitration, read registers
+   * - correlator
+     - ``srsa_corr``, ``srsa_cmac``
+     - Port-pair and beam-pair schedule, ``LANES`` complex multiply-
+       accumulate lanes
+   * - pair test
+     - ``srsa_pairtest``
+     - One compatibility bit for each of the 96 candidate pairs
+   * - search
+     - ``srsa_search``
+     - The 624 combinations, best per rank, spread test, rank selection
+   * - report
+     - ``srsa_report``
+     - Two-beat report and the output registers
+   * - ring node
+     - ``srsa_ring``
+     - Ring forwarding and the register file, in the ring domain
+   * - crossings
+     - ``srsa_cdc``
+     - Configuration to the core, status to the ring
+   * - wrappers
+     - ``srsa_sync``, ``srsa_reset_sync``, ``srsa_clock_gate``,
+       ``srsa_clock_mux``, ``srsa_sram``
+     - Every synchronizer, reset synchronizer, clock gate, clock mux and
+       macro is instantiated through these
+
+The ingest writes every stored beat into the SRAM pair of its port. Port
+``p`` uses macros ``2p`` (beams 0 to 15) and ``2p+1`` (beams 16 to 31) at
+word address ``{beam[3:0], group[3:0]}``. The power unit squares the same
+beat and accumulates it into the beam's power, one beat per cycle with no
+stall, so the accumulator is a single-cycle loop. At the end of each beam the
+power goes to the sorter.
+
+The correlator starts a port pair as soon as the later port's candidates are
+known, in the order (0,1), (0,2), (1,2), (0,3), (1,3), (2,3). For each of the
+16 candidate pairs it reads one word of each beam every ``4/LANES`` cycles
+from two different ports, so the two reads always hit different macros. No
+port is read before its last beat is written, and no macro is written while
+it is read, because input stops after port 3 until the report has left.
+
+Each finished correlation goes with its tag to the pair test, which fills a
+96-bit compatibility table. The search then visits codes 1 to 624, one a
+cycle, and keeps a running best per rank. This compare-select is the second
+single-cycle loop. The correlator's accumulators are held in carry-save form,
+so their loop is only full-adder levels deep.
+
+Derived widths
+~~~~~~~~~~~~~~
+
+A square is at most 2^30, so a beam power (64 subbands of I^2 + Q^2) fits 38
+unsigned bits, with 2^37 when every sample is -32768. A correlation
+component is a sum of 64 terms of at most 2^31 in magnitude and fits 39
+signed bits. After the 18-bit shift a power is 20 bits and a component 21
+bits. By the Cauchy-Schwarz bound ``|C|^2 <= Pp * Pq``, so the two sides of
+the pair test stay below 2^44. The summed power of four beams is 40 bits.
+
+Schedule and rate
+-----------------
+
+With the input at one beat per cycle, port 3 ends at cycle 2,048. At
+``LANES = 2`` a candidate pair takes 32 cycles and a port pair 512. The
+correlator runs (0,1) from about cycle 1,032 to 1,544, (0,2) and (1,2) to
+2,568, and the last three pairs to about 4,104. The pair test adds about 10
+cycles and the search 624 plus its pipeline, so the report follows the last
+input beat by about 2,720 cycles against the bound of 3,400. Input stops from
+the end of port 3 until the report's last beat is taken, which keeps the
+memories and tables single-buffered, so a user occupies about 4,770 cycles
+against the 5,500 required.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Report latency (cycles)
+     - User interval (cycles)
+     - Bounds met
+   * - 1
+     - about 5,770
+     - about 7,820
+     - neither
+   * - 2
+     - about 2,720
+     - about 4,770
+     - both
+   * - 4
+     - about 1,450
+     - about 3,500
+     - both
+
+The figures measured by the bench's workload run are in the runs table.
+
+Clocks and resets
+-----------------
+
+``clk`` is the only fast clock. It enters at the middle of the south edge and
+clocks every datapath flop and the eight macros. ``ring_clk`` (100 MHz,
+asynchronous) clocks only the ring node, the register file and the ring side
+of the crossings, placed in the east strip. In test mode ``srsa_clock_mux``
+puts the ring domain on ``clk``, so scan shift has one clock.
+
+Each reset pin passes a three-flop ``srsa_reset_sync`` in its own domain,
+for both edges. The second stage clears the handshake output flops
+(``s_axis_tready``, ``m_axis_tvalid``, ``ring_out_valid``) and the third, a
+cycle later, resets the logic. Every output therefore changes only on its own
+clock, and no port takes a transfer while the logic behind it is in reset.
+Everything else uses synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Each reset is also synchronized into the other domain,
+where it clears that side of the crossings. In test mode the synchronizers
+are bypassed from the pins. The minimum reset length of 40 ns is derived in
+the interface document (Resets).
+
+Configuration to the core and status to the ring cross as held words with a
+toggle request and acknowledge through ``srsa_sync``. Every crossing gets a
+``set_max_delay -ignore_clock_latency`` of one core period with
+``set_false_path -hold``.
+
+Floorplan
+---------
+
+At about 50,000 placed cells we expect 6,500 to 8,000 um2 of standard cells
+after scan, clock tree and repair. The macros are 16.72 x 84 um each, 11,236
+um2 together. At 56% utilization the core is then about 32,000 um2, and the
+die about 226 x 141 um at 1.6 to 1. Two macros do not fit above each other
+(168 um), so the eight macros form one row along the north edge and the logic
+fills the band below and the channels between them.
+
+.. code-block:: text
+
+   north
+   +------------------------------------------------------------------+
+   | M0 >|ch|< M1  M2 >|ch|< M3  M4 >|ch|< M5  M6 >|ch|< M7 | east     |
+   | MY      R0    MY      R0    MY      R0    MY      R0   | strip    |
+   |  port 0        port 1        port 2        port 3      | ring,    |
+   |----------------------------------------------------------+ report  |
+   | input  squarers  power  sorter  correlator lanes  pair test search  |
+   | regs                                                      report   |
+   +------------------------------------------------------------------+
+   west: input stream       south: clocks, resets, scan      east: report, ring
+
+The macros keep R0 or MY, because their M4 pins are on one vertical edge and
+M4 runs horizontally. Each port's two macros face each other across a pin
+channel of about 16 um, which holds their read registers and the 2:1 macro
+select, and the pairs stand back to back. The row needs 4 x (2 x 16.72 + 16)
+= 198 um, plus the east strip of about 22 um for the ring node and the
+report. The read-data pins are the lower 37 um of the pin edge, nearest the
+logic band.
+
+Utilization is measured on the routed database: standard cells and taps
+(no fill or decap) plus macros, over the core. A first synthesis
+underestimates that area by 20 to 40% (scan flops, clock tree, hold buffers,
+repair). The outline is therefore sized from the first synthesis times the
+growth measured on a trial run to routing, and fixed at RTL freeze from a
+routed run. If the routed area comes out below about 5,700 um2, the channels
+and the strip are narrowed, never the utilization.
+
+Bit slices
+~~~~~~~~~~
+
+Our placement script lays out the power accumulator, the correlator pipeline
+registers (read, operand, product and accumulator stages) and the search
+pipeline registers (summed power, running best) as bit slices. A column is
+one register bank in bit order, matching the order of the ``rd_out`` pins,
+and the columns step from the SRAM channels toward the search. Scan
+replacement comes before the script, so the sites fit the scan flops. Our own
+check compares the final database with the scripted sites, and at least 95%
+must lie within two rows and 2 um.
+
+Power grid
+----------
+
+Signals use M1 to M7, and the grid carries power on M8 and M9 with the
+block's pins on M9. Below them are M1/M2 followpins, M5 and M6 straps, and M5
+straps over every macro to take its M4 rails. M6 and M8 both run
+horizontally and never cross, so full-height M7 straps (0.544 um wide every
+10 um, about 5% of the M7 tracks) join M6 to M8. The static drop limit is 3%
+per rail, with 2.5 mW added for each SRAM.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read
+     - 941 - 28 (uncertainty) - 240 (218 ps access with the 10% derate of a
+       typical-only view) - setup leaves about 650 ps for wire and the 2:1
+       select, so the read register sits in the channel
+   * - SRAM write, address, enable
+     - From registers in the logic band, at most about 250 um of wire,
+       against 55 ps of setup
+   * - SRAM input hold
+     - 50 ps macro hold plus 8 ps uncertainty at FF, met by the early macro
+       clock, with the remaining hold buffers counted in the cell budget
+   * - Input stream
+     - 376 ps outside, so every input goes straight to a flop by the west
+       pins, and ``s_axis_tready`` comes from a flop
+   * - Report stream
+     - 470 ps outside, so the outputs come from flops by the east pins and
+       ``m_axis_tready`` feeds only register enables
+   * - Ring
+     - 4.5 ns in and out of 10 ns, registered at both ends
+   * - Scan shift
+     - 10 ns clock, 5 ns each side at the ports
+   * - Vt
+     - LVT first, SLVT only where repair needs it, at most 25% of cells
+
+Port drivers and loads are ``BUFx4_ASAP7_75t_R`` and 4 fF at every port in
+every mode. Scan ports in ``func`` are held to half the core period each
+side, so no port is left unconstrained.
+
+Scan and clock gating
+---------------------
+
+Every flop except the reset synchronizers is replaced by its SDFH twin and
+stitched into 16 chains balanced within 10 flops, by our own scripts (the
+stock scan replacement fails on ASAP7). Chains are stitched by location after
+global placement and never end on a synchronizer's first stage. ``scan_en``
+drives the test enable of every clock gate, and the SRAM chip enables are
+held low while ``scan_en`` is high.
+
+Every register bank of three bits or more that holds its value under a
+common enable has its own ``srsa_clock_gate``.
+
+Verification
+------------
+
+The reference model (``model/srsa_model.py``) implements the function from
+the interface document, and ``tests/gen_cases.py`` writes the directed and
+random cases with the model's expected reports into ``tests/cases/``. The
+self-checking testbench (``tb/srsa_tb.sv``) was written from the interface
+document alone, and checks every report against those cases and its own
+scoreboard, along with protocol, framing, register and reset behaviour. Its
+runs are listed in the testbench's README, and the ``workload`` run prints the
+two rate figures.
