@@ -92,9 +92,10 @@ column says what has been run on the current design.
        the three handshake outputs are cleared one cycle before the logic
        behind them, and no port takes a transfer while its logic is in
        reset.
-     - A bench monitor in every run fails on a handshake from the third
-       edge after a reset pin falls until the pin rises, with resets at
-       random phases in mid-traffic.
+     - A bench monitor in every run fails on a handshake from the fourth
+       edge after a reset pin falls (the first edge at which the logic is in
+       reset) until the logic leaves reset, with resets at random phases in
+       mid-traffic.
      - see runs/
    * - R8
      - medium
