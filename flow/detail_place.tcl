@@ -1,0 +1,40 @@
+# Repair, legal placement and setup repair at the slow corner
+source [file dirname [info script]]/settings.tcl
+set input $build_dir/10_stitched.odb
+set timing 1
+source $flow_dir/load.tcl
+
+set_dont_use [get_lib_cells $dont_use_cells]
+set block [ord::get_db_block]
+
+# The slices were fixed for global placement. Placed again, they may move
+# by a site where legalisation needs it.
+set sites [open $slice_sites]
+gets $sites
+while {[gets $sites line] >= 0} {
+    [$block findInst [lindex [split $line \t] 0]] setPlacementStatus PLACED
+}
+close $sites
+
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 0.5 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 0.5 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+detailed_placement
+optimize_mirroring
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+
+global_connect
+
+utl::teeStringBegin
+check_placement -verbose
+set placement [utl::teeStringEnd]
+if {[regexp {DPL-0[0-9]+.*(violation|overlap|not placed)} $placement]} {
+    utl::error FLW 80 "placement is not legal"
+}
+
+write_db $build_dir/11_placed.odb
