@@ -272,6 +272,193 @@ def fullscale_mixed_user(rng):
     return spectra
 
 
+# Arithmetic-sensitive users
+
+SENSITIVE_THRESH = 15
+SENSITIVE_SPREAD = 2
+SENSITIVE_BEAMS = (0, 5)
+SENSITIVE_PAIR = (0, 1, 0, 0)
+UNIT = 2 ** model.PAIR_SHIFT
+TUNE_REACH = 48
+
+# Name, component (0 Cr, 1 Ci), sign of the component, compatible as built
+SENSITIVE_USERS = [
+    ("re_up", 0, 1, True),
+    ("re_down", 0, -1, True),
+    ("im_up", 1, 1, True),
+    ("im_down", 1, -1, True),
+    ("re_up_out", 0, 1, False),
+    ("re_down_out", 0, -1, False),
+    ("im_up_out", 1, 1, False),
+    ("im_down_out", 1, -1, False),
+]
+
+
+def flip_error(sign, inside):
+    """The one-unit error in the component that changes the pair test."""
+    return 1 if (sign > 0) == inside else -1
+
+
+def boundary_target(right, sign, inside):
+    """k and the exact component one unit from the boundary of 16 * k^2 against right.
+
+    Positive: 16 (k-1)^2 <= right < 16 k^2, the component at k * 2^18 - 1
+    (inside) or k * 2^18 (outside). Negative: 16 k^2 <= right < 16 (k+1)^2,
+    the component at -k * 2^18 (inside) or -k * 2^18 - 1 (outside).
+    """
+    root = math.isqrt(right // 16)
+    if sign > 0:
+        k = root + 1
+        return k, k * UNIT - (1 if inside else 0)
+    return root, -root * UNIT - (0 if inside else 1)
+
+
+def sample_deltas(x, y, component):
+    """Changes of one sample of y within the reach: (dv, dw, dp, dI, dQ)."""
+    a, b = x
+    c, d = y
+    deltas = []
+    for di in range(-TUNE_REACH, TUNE_REACH + 1):
+        for dq in range(-TUNE_REACH, TUNE_REACH + 1):
+            i, q = c + di, d + dq
+            if not (-32768 <= i <= 32767 and -32768 <= q <= 32767):
+                continue
+            dcr = a * di + b * dq
+            dci = b * di - a * dq
+            dv, dw = (dcr, dci) if component == 0 else (dci, dcr)
+            deltas.append((dv, dw, i * i + q * q - c * c - d * d, di, dq))
+    return deltas
+
+
+def tune_pair(x, y, component, sign, inside, m, n):
+    """Move samples m and n of y so that the component sits on its target.
+
+    Meet in the middle: the component, the other component and the power are
+    sums of one term per sample, so for each floor of the power the target is
+    fixed and the pairs that reach it are looked up. The other component must
+    end in [0, 2^18) and the power floor must be the one assumed.
+    """
+    power_p = model.beam_power(x) >> model.PAIR_SHIFT
+    power_q = model.beam_power(y)
+    start = model.correlation(x, y)
+    v0, w0 = start[component], start[1 - component]
+    first = sample_deltas(x[m], y[m], component)
+    second = sample_deltas(x[n], y[n], component)
+    table = {}
+    for entry in first:
+        table.setdefault(entry[0], []).append(entry)
+    low = (power_q + min(e[2] for e in first) + min(e[2] for e in second)) >> model.PAIR_SHIFT
+    high = (power_q + max(e[2] for e in first) + max(e[2] for e in second)) >> model.PAIR_SHIFT
+    best = None
+    for floor_q in range(low, high + 1):
+        _, target = boundary_target(SENSITIVE_THRESH * power_p * floor_q, sign, inside)
+        need = target - v0
+        for dv, dw, dp, di, dq in second:
+            for _, dw_m, dp_m, di_m, dq_m in table.get(need - dv, ()):
+                if not 0 <= w0 + dw + dw_m < UNIT:
+                    continue
+                if (power_q + dp + dp_m) >> model.PAIR_SHIFT != floor_q:
+                    continue
+                move = (abs(di_m) + abs(dq_m) + abs(di) + abs(dq), di_m, dq_m, di, dq)
+                if best is None or move < best:
+                    best = move
+    if best is None:
+        return None
+    _, di_m, dq_m, di, dq = best
+    tuned = list(y)
+    tuned[m] = (y[m][0] + di_m, y[m][1] + dq_m)
+    tuned[n] = (y[n][0] + di, y[n][1] + dq)
+    return tuned
+
+
+def near_copy(rng, x, component, sign):
+    """y with squared correlation 15/16 to x, C along the wanted axis, peak at full scale.
+
+    y = conj(u) * (a x + b w) with w orthogonal to x and as strong, so that
+    C = u * a * |x|^2 for u = 1, -1, j or -j.
+    """
+    u = complex(sign, 0) if component == 0 else complex(0, sign)
+    xs = [complex(i, q) for i, q in x]
+    energy = sum(abs(v) ** 2 for v in xs)
+    w = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(SUBBANDS)]
+    along = sum(wv * xv.conjugate() for wv, xv in zip(w, xs)) / energy
+    w = [wv - along * xv for wv, xv in zip(w, xs)]
+    scale = math.sqrt(energy / sum(abs(v) ** 2 for v in w))
+    a, b = math.sqrt(15 / 16), math.sqrt(1 / 16)
+    z = [u.conjugate() * (a * xv + b * scale * wv) for xv, wv in zip(xs, w)]
+    gain = 32767 / max(max(abs(v.real), abs(v.imag)) for v in z)
+    return [(clip(gain * v.real), clip(gain * v.imag)) for v in z]
+
+
+def sensitive_user(rng, component, sign, inside):
+    """Port 0 beam 0 and port 1 beam 5 one unit from the pair-test boundary."""
+    for _ in range(20):
+        x = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(SUBBANDS)]
+        y = near_copy(rng, x, component, sign)
+        m, n = rng.sample(range(SUBBANDS), 2)
+        tuned = tune_pair(x, y, component, sign, inside, m, n)
+        if tuned is not None:
+            spectra = silent_user()
+            spectra[0][SENSITIVE_BEAMS[0]] = x
+            spectra[1][SENSITIVE_BEAMS[1]] = tuned
+            return spectra
+    raise AssertionError("no tuning found for a sensitive user")
+
+
+def nudged_search(spectra, thresh, spread, nudge):
+    """The model's search with the correlation of the tuned pair moved by nudge."""
+    powers = model.beam_powers(spectra)
+    cand = [model.candidates(powers[p]) for p in range(PORTS)]
+    cand_power = [[powers[p][b] for b in cand[p]] for p in range(PORTS)]
+    corr = model.correlations(spectra, cand)
+    cr, ci = corr[SENSITIVE_PAIR]
+    corr[SENSITIVE_PAIR] = (cr + nudge[0], ci + nudge[1])
+    compatible = model.compatibility(cand_power, corr, thresh)
+    return cand, model.pairing_search(cand, cand_power, compatible, spread)
+
+
+def check_sensitive_user(name, spectra, component, sign, inside):
+    """Confirm the built values and that the report flips on the intended error only."""
+    x = spectra[0][SENSITIVE_BEAMS[0]]
+    y = spectra[1][SENSITIVE_BEAMS[1]]
+    power_p, power_q = model.beam_power(x), model.beam_power(y)
+    right = SENSITIVE_THRESH * (power_p >> model.PAIR_SHIFT) * (power_q >> model.PAIR_SHIFT)
+    k, target = boundary_target(right, sign, inside)
+    cr_ci = model.correlation(x, y)
+    if cr_ci[component] != target or not 0 <= cr_ci[1 - component] < UNIT:
+        raise AssertionError(f"sensitive user {name}: correlation {cr_ci} is not on the target {target}")
+    if not (power_p <= 2 ** SENSITIVE_SPREAD * power_q and power_q <= 2 ** SENSITIVE_SPREAD * power_p):
+        raise AssertionError(f"sensitive user {name}: the two beams fail the spread test")
+
+    # Rank as built, then one unit either way
+    error = flip_error(sign, inside)
+    ranks = {}
+    for step in (-1, 0, 1):
+        nudge = [0, 0]
+        nudge[component] = step
+        cand, search = nudged_search(spectra, SENSITIVE_THRESH, SENSITIVE_SPREAD, nudge)
+        if [cand[0][0], cand[1][0]] != list(SENSITIVE_BEAMS):
+            raise AssertionError(f"sensitive user {name}: the tuned beams are not candidate 0")
+        ranks[step] = (search.rank, search.port_mask)
+    built = (2, 0b0011) if inside else (1, 0b0001)
+    flipped = (1, 0b0001) if inside else (2, 0b0011)
+    alone = model.evaluate_user(model.user_tdata(spectra), SENSITIVE_THRESH, SENSITIVE_SPREAD)
+    if (alone.search.rank, alone.search.port_mask) != built or ranks[0] != built:
+        raise AssertionError(f"sensitive user {name}: reports {ranks[0]} as built, {built} expected")
+    if ranks[error] != flipped or ranks[-error] != built:
+        raise AssertionError(f"sensitive user {name}: a one-unit error does not flip the report as intended")
+
+    # The other component must not decide
+    for step in (-1, 1):
+        nudge = [0, 0]
+        nudge[1 - component] = step
+        _, search = nudged_search(spectra, SENSITIVE_THRESH, SENSITIVE_SPREAD, nudge)
+        if (search.rank, search.port_mask) != built:
+            raise AssertionError(f"sensitive user {name}: a one-unit error in the other component flips it")
+    return dict(name=name, k=k, power_p=power_p, power_q=power_q, cr=cr_ci[0], ci=cr_ci[1],
+                error=error, ranks=[ranks[step][0] for step in (-1, 0, 1)])
+
+
 # Cases
 
 class Case:
@@ -440,6 +627,18 @@ def workload_cases():
     return [case]
 
 
+def sensitive_cases():
+    rng = random.Random(501)
+    case = Case("sensitive", "Eight users one unit from the pair-test boundary of one correlation component",
+                SENSITIVE_THRESH, SENSITIVE_SPREAD)
+    rows = []
+    for name, component, sign, inside in SENSITIVE_USERS:
+        spectra = sensitive_user(rng, component, sign, inside)
+        rows.append(check_sensitive_user(name, spectra, component, sign, inside))
+        case.add_user(spectra)
+    return [case], rows
+
+
 # Coverage of the random users
 
 def decided_by(user, spread):
@@ -497,6 +696,7 @@ def main():
         "framing": framing_cases(),
         "workload": workload_cases(),
     }
+    groups["sensitive"], sensitive_rows = sensitive_cases()
     results = {}
     print(f"{'case':16s} {'T':>2s} {'s':>2s} {'beats':>7s} {'users':>5s} {'dropped':>7s} {'reports':>7s}  ranks")
     for cases in groups.values():
@@ -528,6 +728,14 @@ def main():
         raise AssertionError("every rank must occur at least three times among the random users")
     if reasons["spread test"] < 3 or reasons["compatibility"] < 3:
         raise AssertionError("too few random users decided by the spread test or by compatibility")
+
+    # Sensitive users, ranks with the component one unit down, as built and one unit up
+    print(f"{'sensitive user':14s} {'k':>7s} {'Pp>>18':>7s} {'Pq>>18':>7s} {'Cr':>14s} {'Ci':>14s} "
+          f"{'flips on':>8s}  ranks at -1, 0, +1")
+    for row in sensitive_rows:
+        print(f"{row['name']:14s} {row['k']:7d} {row['power_p'] >> model.PAIR_SHIFT:7d} "
+              f"{row['power_q'] >> model.PAIR_SHIFT:7d} {row['cr']:14d} {row['ci']:14d} "
+              f"{row['error']:+8d}  " + " ".join(str(r) for r in row['ranks']))
 
     for cases in groups.values():
         for case in cases:
