@@ -103,3 +103,26 @@ early: $(BUILD)/11_placed.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# Tests (the README's test command, run by CI)
+# ---------------------------------------------------------------------------
+
+.PHONY: test model-test cases-test bench
+
+SIGNOFF_CONFIG := signoff/srsa.toml
+CASES_CHECK := $(ROOT)/build/cases-check
+
+model-test:
+	python3 model/srsa_model.py --self-test
+
+# The committed cases must be exactly what the generator writes.
+cases-test:
+	rm -rf $(CASES_CHECK)
+	python3 tests/gen_cases.py --out $(CASES_CHECK) > /dev/null
+	diff -r --exclude=README.rst $(CASES_CHECK) tests/cases
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+
+test: model-test cases-test bench report check-floorplan early

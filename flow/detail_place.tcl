@@ -5,10 +5,10 @@ set timing 1
 source $flow_dir/load.tcl
 
 set_dont_use [get_lib_cells $dont_use_cells]
-set block [ord::get_db_block]
 
-# The slices were fixed for global placement. Placed again, they may move
-# by a site where legalisation needs it.
+# The slices were fixed for global placement. Placed again, they can give
+# way by a site where a repair buffer needs it.
+set block [ord::get_db_block]
 set sites [open $slice_sites]
 gets $sites
 while {[gets $sites line] >= 0} {

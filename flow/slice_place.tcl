@@ -155,8 +155,8 @@ foreach {prefix port offset rows_from} $columns {
             utl::error FLW 51 "$name has no row at its slice site"
         }
 
-        $inst setLocation $x $y
         $inst setOrient $orient
+        $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         lappend occupied($y) [list $x [expr {$x + $width}]]
         puts $sites [format "%s\t%s\t%d\t%.3f\t%.3f" [$inst getName] $prefix $bit [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]

@@ -2,8 +2,8 @@ include = "signoff/srsa.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/srsa/base/1_synth.v"
-odb = "build/flow/srsa_final.odb"
+synth = "build/flow/results/asap7/srsa/base/1_2_yosys.v"
+odb = "build/flow/11_placed.odb"
 gds = "build/flow/srsa_final.gds"
 
 [[macro]]
@@ -16,3 +16,38 @@ sdc = ["flow/srsa_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/srsa_shift.sdc"]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.cfg_request", "u_cdc.cfg_acknowledge", "u_cdc.status_request", "u_cdc.status_acknowledge"]
+reason = "toggle request and acknowledge of the held-word handshakes, each through a two-flop srsa_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_word"]
+reason = "configuration word held by the ring node; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_hold"]
+reason = "status word held by the core; the ring loads its shadow and compares DROPPED on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset pins, each synchronized in both domains by srsa_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the reset pins around their synchronizers, and scan test runs on clk alone"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the test_mode gates on the links between clock domains are added after synthesis by flow/scan.tcl and flow/scan_stitch.tcl"

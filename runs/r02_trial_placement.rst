@@ -1,0 +1,61 @@
+r02: trial placement at the real clock
+======================================
+
+The full-size netlist (``LANES = 2``) went through ORFS synthesis and our own
+stages (``make report``): floorplan, macros by query, pins, power grid, taps,
+scan replacement, bit-slice placement, timing-driven global placement, chain
+stitching by location and detailed placement. The picture is
+``runs/r02_placed.png``, drawn by ``flow/report.tcl`` without the power grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 226 x 141 um (1.60 to 1)
+   * - Core area
+     - 31,063 um2
+   * - Placed cells, no taps
+     - 37,740
+   * - Cell, tap, macro area
+     - 5,345 / 127 / 11,236 um2
+   * - Utilization (cells, taps and macros over the core)
+     - 53.8%
+   * - SLVT share
+     - 16.8%
+   * - Scan chains
+     - 16, of 335 or 336 flops (5,373 flops)
+   * - Slice registers within two rows and 2 um of their sites
+     - 98.1% of 2,283
+   * - Setup WNS, TNS at SS
+     - +42.8 ps, 0
+   * - Hold WNS at FF
+     - -197.9 ps
+
+Lines from ``build/flow/report/placed_summary.txt``::
+
+    setup WNS, slow (ps)       42.8
+    hold WNS, fast (ps)        -197.9
+    placed cells (no taps)     37740
+    utilization (%)            53.8
+    slices on site (%)         98.1 of 2283
+
+Setup is met with margin at placement, so no RTL change was needed for long
+paths. The worst setup endpoints are the crossing paths into the ring shadow
+(``u_ring.framing_error``, 487 ps of slack against the 941 ps bound).
+
+Hold is not judged at this stage, because the clocks are ideal. The worst
+misses are the ring inputs (``ring_in_data`` into ``u_ring.in_data``, -198
+ps), which have a minimum input delay of 0 against 200 ps of hold
+uncertainty and will need delay cells at the pins. The next are the SRAM
+address and write-data pins (``bank[*].addr_q`` into ``u_ram``, about -12 ps)
+against the macro's 50 ps hold, the R4 case, which the early SRAM clock of the
+clock tree stage is meant to cover.
+
+The utilization is 53.8% before clock tree, hold buffers and repair, which add
+8 to 24% of cell area by the closing notes. The routed figure decides the
+outline at RTL freeze (R3), so the outline stays as the plan derived it.
+
+Not run here: clock tree synthesis, global and detailed routing (so no
+overflow or DRC figure), the shift-mode timing and the fast-corner setup.

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row per run that reached a stage. Slacks are at the slow corner (setup)
+and the fast corner (hold) with 5% OCV and the specification's uncertainty,
+from ``flow/report.tcl`` unless the record says otherwise. Placement-stage
+figures use ideal clocks and placement parasitics. "n/r" means the stage was
+not reached, so the figure does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 11fc1fd
+     - synthesis, LANES = 2 and 4
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 4,714 (LANES = 2)
+     - r01_synthesis_lanes.rst
+   * - r02
+     - 6c58a1c
+     - detailed placement
+     - +42.8
+     - 0
+     - -197.9
+     - n/r (no global route)
+     - n/r
+     - 5,345
+     - r02_trial_placement.rst
+   * - r03
+     - see record
+     - bench, coverage, mutants on RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r03_bench.rst
