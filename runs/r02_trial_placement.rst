@@ -2,7 +2,7 @@ r02: trial placement at the real clock
 ======================================
 
 The full-size netlist (``LANES = 2``) went through ORFS synthesis and our own
-stages (``make report``): floorplan, macros by query, pins, power grid, taps,
+stages (``make clean-flow report``, at commit 7f050d3, 6 min 20 s on 8 threads): floorplan, macros by query, pins, power grid, taps,
 scan replacement, bit-slice placement, timing-driven global placement, chain
 stitching by location and detailed placement. The picture is
 ``runs/r02_placed.png``, drawn by ``flow/report.tcl`` without the power grid.
@@ -17,9 +17,9 @@ stitching by location and detailed placement. The picture is
    * - Core area
      - 31,063 um2
    * - Placed cells, no taps
-     - 37,740
+     - 37,672
    * - Cell, tap, macro area
-     - 5,345 / 127 / 11,236 um2
+     - 5,339 / 127 / 11,236 um2
    * - Utilization (cells, taps and macros over the core)
      - 53.8%
    * - SLVT share
@@ -27,23 +27,34 @@ stitching by location and detailed placement. The picture is
    * - Scan chains
      - 16, of 335 or 336 flops (5,373 flops)
    * - Slice registers within two rows and 2 um of their sites
-     - 98.1% of 2,283
+     - 99.8% of 2,283
    * - Setup WNS, TNS at SS
-     - +42.8 ps, 0
+     - +32.3 ps, 0
    * - Hold WNS at FF
      - -197.9 ps
 
 Lines from ``build/flow/report/placed_summary.txt``::
 
-    setup WNS, slow (ps)       42.8
+    setup WNS, slow (ps)       32.3
     hold WNS, fast (ps)        -197.9
-    placed cells (no taps)     37740
+    placed cells (no taps)     37672
     utilization (%)            53.8
-    slices on site (%)         98.1 of 2283
+    slices on site (%)         99.8 of 2283
 
 Setup is met with margin at placement, so no RTL change was needed for long
-paths. The worst setup endpoints are the crossing paths into the ring shadow
-(``u_ring.framing_error``, 487 ps of slack against the 941 ps bound).
+paths. The worst path runs from the power accumulator (``u_power.accumulator``)
+through the sorter's compare to ``u_sorter.gen_entry[2].power`` (13 logic
+levels, arrival 857 ps). The whole summary is ``runs/r02_placed_summary.txt``.
+
+An earlier run of the same RTL (slice flops placed before their orientation
+was set, so those in flipped rows landed a row low) had 98.1% of the slices on
+site. Setting the orientation first, in ``flow/slice_place.tcl``, gave 99.8%.
+
+A scratch global route of the placed database (not a flow stage) showed no
+overflow on any layer, 13.6% of the routing resources used (M2 25%). The
+floorplan check (``make check-floorplan``) passed all nine items and
+``signoff run --early`` on ``11_placed.odb`` passed lock, placement (taps),
+sdc, constrained and exceptions in both modes.
 
 Hold is not judged at this stage, because the clocks are ideal. The worst
 misses are the ring inputs (``ring_in_data`` into ``u_ring.in_data``, -198

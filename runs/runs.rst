@@ -31,14 +31,14 @@ not reached, so the figure does not exist yet.
      - 4,714 (LANES = 2)
      - r01_synthesis_lanes.rst
    * - r02
-     - 6c58a1c
+     - 7f050d3
      - detailed placement
-     - +42.8
+     - +32.3
      - 0
      - -197.9
-     - n/r (no global route)
+     - none (scratch global route)
      - n/r
-     - 5,345
+     - 5,339
      - r02_trial_placement.rst
    * - r03
      - see record

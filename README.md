@@ -18,16 +18,16 @@ sign-off are the next stage of work.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | +42.8 ps after detailed placement, ideal clocks | r02 |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | +32.3 ps after detailed placement, ideal clocks | r02 |
 | Hold at FF | >= 0 | -197.9 ps before the clock tree (not judged yet) | r02 |
 | User interval (bench `workload`) | <= 5,500 cycles | 4,812 | bench, r03 |
 | Report latency (all bench runs) | <= 3,400 cycles | 2,809 | bench, r03 |
-| Placed cells | about 50,000 | 37,740 (no taps), before tree and hold repair | r02 |
+| Placed cells | about 50,000 | 37,672 (no taps), before tree and hold repair | r02 |
 | Utilization | 56% routed | 53.8% placed | r02 |
 | Outline | 1.6:1 | 226 x 141 um (1.60) | r02 |
 | SLVT share | <= 25% | 16.8% | r02 |
-| Scan chains | 16, within 10 flops | 16 stitched | r02 |
-| Bit slices on site | >= 95% after routing | 98.1% of 2,283 after detailed placement | r02 |
+| Scan chains | 16, within 10 flops | 16 stitched, 335 to 336 flops | r02 |
+| Bit slices on site | >= 95% after routing | 99.8% of 2,283 after detailed placement | r02 |
 | IR drop | <= 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
