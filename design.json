@@ -50,7 +50,7 @@
       "+test=enable",
       "+test=workload",
       "+test=reset_min +seed=2",
-      "+test=reset_core +seed=2"
+      "+test=testmode"
     ]
   },
   "spec": "doc/interface.rst",

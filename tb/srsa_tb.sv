@@ -13,14 +13,25 @@ module srsa_tb;
   localparam real SHADOW_CLEAR_DELAY = 60.0;
   localparam real RESET_BIT_DELAY = 60.0;
   localparam real RING_RELEASE_DELAY = 40.0;
-  localparam real READY_BLOCK_DELAY = 30.0;
-  localparam real CORE_CONFIG_DELAY = 20.0;
   localparam real RESET_MIN_LENGTH = 40.0;
 
   // A domain's handshake outputs go low at the third edge after its reset pin
   // falls and its logic is reset at the fourth, so the fourth edge is the first
   // one that must see no transfer.
   localparam int RESET_QUIET_EDGE = 4;
+  localparam int RESET_RELEASE_EDGES = 3;
+  localparam int RING_ACTIVE_EDGE = 4;
+  localparam real READY_BLOCK_DELAY = 30.0;
+  localparam real CORE_CONFIG_DELAY = 20.0;
+
+  // In test mode the reset pins bypass the synchronizers, so the outputs are
+  // low from the first edge after a pin falls and the logic runs from the
+  // first edge after it rises. The ring then runs on clk, and a configuration
+  // word crosses in a few clk cycles.
+  localparam int TEST_QUIET_EDGE = 2;
+  localparam int TEST_RELEASE_EDGES = 1;
+  localparam int TEST_ACTIVE_EDGE = 1;
+  localparam real TEST_CONFIG_DELAY = 1.9;
 
   // The core copy of a ring reset acts on the fourth clk edge, and s_axis_tready
   // follows it a cycle or two late, so a beat taken from the eighth edge is an error.
@@ -78,6 +89,9 @@ module srsa_tb;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
 
+  // The ring's clock, clk in test mode
+  wire          ring_side_clk = test_mode ? clk : ring_clk;
+
   srsa dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -112,6 +126,11 @@ module srsa_tb;
   real   ring_phase = 3.3;
   real   watchdog_us = 300.0;
   bit    verbose = 1'b0;
+  int    quiet_edge = RESET_QUIET_EDGE;
+  int    release_edges = RESET_RELEASE_EDGES;
+  int    ring_active_edge = RING_ACTIVE_EDGE;
+  real   ready_block_delay = READY_BLOCK_DELAY;
+  real   core_config_delay = CORE_CONFIG_DELAY;
 
   // Results
   int error_count = 0;
@@ -941,13 +960,13 @@ module srsa_tb;
       core_low_edges = 0;
       core_high_edges++;
     end
-    core_window = (!rst_n && core_low_edges >= RESET_QUIET_EDGE)
-                  || (rst_n && core_high_edges <= 3 && core_last_low_run >= RESET_QUIET_EDGE);
+    core_window = (!rst_n && core_low_edges >= quiet_edge)
+                  || (rst_n && core_high_edges <= release_edges && core_last_low_run >= quiet_edge);
     if (!ring_rst_n)
       ring_low_clk_edges++;
     else
       ring_low_clk_edges = 0;
-    if (core_low_edges == RESET_QUIET_EDGE) begin
+    if (core_low_edges == quiet_edge) begin
       core_logic_reset();
       core_reset_seen = 1'b1;
     end
@@ -991,9 +1010,9 @@ module srsa_tb;
     if (in_handshake) begin
       source_taken = 1'b1;
       beats_taken++;
-      if ((!ring_rst_n && ring_low_clk_edges >= CORE_LAG_EDGES) || (ring_rst_n && $realtime < ring_rise_time + READY_BLOCK_DELAY))
+      if ((!ring_rst_n && ring_low_clk_edges >= CORE_LAG_EDGES) || (ring_rst_n && $realtime < ring_rise_time + ready_block_delay))
         fail("beat taken while the core has no configuration after a ring reset");
-      if (rst_n && $realtime < core_rise_time + CORE_CONFIG_DELAY)
+      if (rst_n && $realtime < core_rise_time + core_config_delay)
         fail("beat taken before a configuration word can have crossed after the core reset");
       if (!core_window)
         stream_beat(source_current);
@@ -1053,7 +1072,7 @@ module srsa_tb;
     bit          active;
     bit          error;
 
-    active = ring_rst_n && ring_high_edges >= 4;
+    active = ring_rst_n && ring_high_edges >= ring_active_edge;
     slot.word = ring_in_data;
     slot.tag = ring_in_valid ? ring_drive_tag : 32'd0;
     slot.mandatory = active;
@@ -1186,7 +1205,7 @@ module srsa_tb;
     end
   endfunction
 
-  always @(negedge ring_clk) begin
+  always @(negedge ring_side_clk) begin
     ring_request_t request;
     logic [63:0]   garbage;
     smp_ring_valid = ring_out_valid;
@@ -1208,7 +1227,7 @@ module srsa_tb;
     end
   end
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_side_clk) begin
     if (!ring_rst_n) begin
       ring_low_edges++;
       ring_high_edges = 0;
@@ -1218,8 +1237,8 @@ module srsa_tb;
       ring_low_edges = 0;
       ring_high_edges++;
     end
-    ring_window = (!ring_rst_n && ring_low_edges >= RESET_QUIET_EDGE)
-                  || (ring_rst_n && ring_high_edges <= 3 && ring_last_low_run >= RESET_QUIET_EDGE);
+    ring_window = (!ring_rst_n && ring_low_edges >= quiet_edge)
+                  || (ring_rst_n && ring_high_edges <= release_edges && ring_last_low_run >= quiet_edge);
     if (ring_window) begin
       check_count++;
       if (smp_ring_valid)
@@ -1272,7 +1291,7 @@ module srsa_tb;
     int edges;
     ring_issue(make_word(2'd0, 1'b0, 5'd0, address, 32'd0), tag);
     while (!ring_sample_edges.exists(tag))
-      @(posedge ring_clk);
+      @(posedge ring_side_clk);
     edges = ring_sample_edges[tag];
     check(edges == 4, $sformatf("bench: first-cycle read sampled on ring_clk edge %0d after the release", edges));
     ring_collect(tag, response, got);
@@ -1475,7 +1494,7 @@ module srsa_tb;
 
   // A beat offered before this point may still be taken, and then lost with the core logic
   task automatic wait_core_in_reset();
-    while (rst_n || core_low_edges < RESET_QUIET_EDGE)
+    while (rst_n || core_low_edges < quiet_edge)
       @(posedge clk);
   endtask
 
@@ -1739,6 +1758,7 @@ module srsa_tb;
     run_case("thresh15", 40000.0);
     run_case("spread0", 40000.0);
     run_case("spread7", 40000.0);
+    run_case("sensitive", 80000.0);
     check_case_lines();
   endtask
 
@@ -1923,9 +1943,12 @@ module srsa_tb;
     check(sb_reports == 1 && sb_started == 1, "user after the core reset did not restart the sequence");
     expect_read(8'd3, 32'h1, 32'h1, "framing-error bit after a core reset");
 
-    // Cleared bit stays clear across a core reset
+    // Cleared bit stays clear across a core reset, with DROPPED not zero
+    // until the core reset clears it. The reset is held long enough for the
+    // ring copy to arrive before the core side is released.
+    drop_one();
     check_framing_clear("before core reset");
-    pulse_resets(1'b1, 1'b0, RESET_MIN_LENGTH);
+    pulse_resets(1'b1, 1'b0, 3 * RESET_MIN_LENGTH);
     #((2 * STATUS_AGE) * 1ns);
     expect_read(8'd3, 32'h1, 32'h0, "framing-error bit after a core reset with a cleared bit");
     check_counters("after core reset");
@@ -1946,7 +1969,9 @@ module srsa_tb;
         @(posedge clk);
       check(!smp_m_tvalid, "m_axis_tvalid still high after a core reset");
       sink_hold = 1'b0;
-      #(300.0 * 1ns);
+
+      // Long enough for a search and its report, should a reset leave one behind
+      #(3000.0 * 1ns);
       check(!expect_valid && reports_total == reports_before, "report of a user lost by a core reset was sent");
     end
 
@@ -2051,7 +2076,7 @@ module srsa_tb;
       value = random32(STREAM_TEST);
       ring_issue(make_word(2'd1, 1'b0, 5'd0, 8'd2, {25'd0, value}), tag);
       while (!ring_sample_times.exists(tag))
-        @(posedge ring_clk);
+        @(posedge ring_side_clk);
       written = ring_sample_times[tag];
       if (written + k * step > $realtime)
         #((written + k * step - $realtime) * 1ns);
@@ -2180,6 +2205,94 @@ module srsa_tb;
     check_counters("workload");
   endtask
 
+  task automatic test_testmode();
+    logic [47:0] response;
+    logic [31:0] data;
+    logic [31:0] tags [$];
+    bit got;
+    int unsigned started;
+
+    check_reset_values();
+
+    // Node function on clk
+    for (int address = 6; address < 9; address++) begin
+      ring_access(make_word(2'd0, 1'b0, 5'd0, address[7:0], random32(STREAM_TEST)), response, got);
+      check(got && response[47:46] == 2'd2 && response[45] && response[31:0] == 0,
+            $sformatf("test mode: read of unmapped address %0d answered %012h", address, response));
+    end
+    ring_access(make_word(2'd1, 1'b0, 5'd0, 8'd4, 32'h1), response, got);
+    check(got && response[47:46] == 2'd3 && response[45], "test mode: write to REPORTS gives no error");
+    ring_write(8'd2, 32'hffffff80 | 32'h46);
+    expect_read(8'd2, '1, 32'h46, "test mode: THRESH after a write");
+    for (int hop = 1; hop < 32; hop++) begin
+      ring_issue(make_word({1'b0, hop[0]}, random32(STREAM_TEST) % 2 == 1, hop[4:0], random32(STREAM_TEST), random32(STREAM_TEST)), data);
+      tags.push_back(data);
+    end
+    for (int k = 0; k < 120; k++) begin
+      if (k % 3 == 0)
+        ring_issue(make_word(2'd0, 1'b0, 5'd0, {5'd0, random32(STREAM_TEST) % 8}, random32(STREAM_TEST)), data);
+      else
+        ring_issue(noise_word(), data);
+      tags.push_back(data);
+    end
+    while (tags.size() > 0) begin
+      ring_collect(tags.pop_front(), response, got);
+      check(got, "test mode: ring word was lost");
+    end
+
+    // Configuration words back to back
+    ring_issue(make_word(2'd1, 1'b0, 5'd0, 8'd1, 32'h1), data);
+    tags.push_back(data);
+    ring_issue(make_word(2'd1, 1'b0, 5'd0, 8'd2, 32'h00), data);
+    tags.push_back(data);
+    ring_issue(make_word(2'd1, 1'b0, 5'd0, 8'd2, 32'h3b), data);
+    tags.push_back(data);
+    while (tags.size() > 0)
+      ring_collect(tags.pop_front(), response, got);
+    #(CONFIG_SETTLE * 1ns);
+
+    // A user through to its report, with ring traffic and busy
+    ring_noise_percent = 40;
+    source_stall_percent = 10;
+    sink_ready_percent = 70;
+    queue_user(STYLE_STRUCTURED);
+    wait_beat_index(1000, 20000.0);
+    expect_read(8'd3, 32'h4, 32'h4, "test mode: STATUS busy during a user");
+    wait_idle(60000.0);
+    check(sb_reports == 1, "test mode: user was not reported");
+    check_counters("test mode");
+
+    // Drop and framing-error bit
+    drop_one();
+    check_framing_clear("test mode");
+
+    // Core reset through the bypass in mid-user
+    queue_user(STYLE_UNIFORM);
+    wait_beat_index(300 + random_below(STREAM_TEST, 1500), 20000.0);
+    set_resets(1'b0, 1'b1);
+    source_flush();
+    wait_core_in_reset();
+    queue_user(STYLE_STRUCTURED);
+    #((RESET_BIT_DELAY + 5.0) * 1ns);
+    expect_read(8'd3, 32'h6, 32'h2, "test mode: STATUS while the core reset is held");
+    set_resets(1'b1, 1'b1);
+    wait_idle(60000.0);
+    check(sb_reports == 1 && sb_started == 1, "test mode: user after a core reset did not restart the sequence");
+    expect_read(8'd3, 32'h1, 32'h0, "test mode: framing-error bit after a core reset with a cleared bit");
+
+    // Ring reset through the bypass: reset values, and the next user waits for ENABLE
+    pulse_resets(1'b0, 1'b1, RESET_MIN_LENGTH);
+    expect_read(8'd1, '1, 32'd0, "test mode: CTRL after a ring reset");
+    expect_read(8'd2, '1, {25'd0, THRESH_RESET}, "test mode: THRESH after a ring reset");
+    started = users_started_total;
+    queue_user(STYLE_UNIFORM);
+    #(500.0 * 1ns);
+    check(users_started_total == started && source_presenting, "test mode: user started while ENABLE was clear");
+    configure(1'b1, 12, 5);
+    wait_idle(60000.0);
+    check_counters("test mode end");
+  endtask
+
   // ------------------------------------------------------------------
   // Run control
   // ------------------------------------------------------------------
@@ -2216,8 +2329,16 @@ module srsa_tb;
     for (int k = 0; k < 5; k++)
       random_state[k] = 64'h9e3779b97f4a7c15 * (64'(seed) * 8 + 64'(k) + 1);
     ring_phase = 2.0 + random_below(STREAM_TEST, 7000) / 1000.0;
+    if (test_name == "testmode") begin
+      test_mode = 1'b1;
+      quiet_edge = TEST_QUIET_EDGE;
+      release_edges = TEST_RELEASE_EDGES;
+      ring_active_edge = TEST_ACTIVE_EDGE;
+      ready_block_delay = TEST_CONFIG_DELAY;
+      core_config_delay = TEST_CONFIG_DELAY;
+    end
     case (test_name)
-      "directed": watchdog_us = 200.0;
+      "directed": watchdog_us = 300.0;
       "random": watchdog_us = 250.0;
       "framing": watchdog_us = 200.0;
       "reset_min": watchdog_us = 150.0;
@@ -2234,7 +2355,8 @@ module srsa_tb;
         #(clk_high_ps * 1ps);
         clk = 1'b0;
       end
-      begin
+      // ring_clk stays low in test mode, where the ring runs on clk
+      if (!test_mode) begin
         #(ring_phase * 1ns);
         forever begin
           ring_clk = 1'b1;
@@ -2273,6 +2395,7 @@ module srsa_tb;
       "reset_min": test_reset_min();
       "enable": test_enable();
       "workload": test_workload();
+      "testmode": test_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
