@@ -29,7 +29,7 @@ column says what has been run on the current design.
      - Bench run ``directed`` with the cases zero (rank 4, code 194),
        beam1 (candidates 1, 0, 2, 3), const1000 (rank 1, port 0, beam 0) and
        a random user at T = 0.
-     - see runs/
+     - passes (r03)
    * - R2
      - high
      - A drop cleared only the correlator, pair test and search. The dropped
@@ -42,7 +42,7 @@ column says what has been run on the current design.
        first beat of ports 1, 2 and 3 and by a missing ``s_axis_tlast`` on
        beat 511 of each port, user B on the next beat, checked against the
        model. The assertion is live in every run.
-     - see runs/
+     - passes (r03)
    * - R3
      - high
      - The outline was to be sized from the first synthesis, which is 20 to
@@ -72,7 +72,7 @@ column says what has been run on the current design.
        kit's cut pitches.
      - ``check_power_grid`` on VDD and VSS in the flow (CI), then sign-off
        grid and ir with 2.5 mW per SRAM.
-     - see runs/
+     - check_power_grid passes in the flow (r02). Sign-off grid and ir not run yet
    * - R6
      - medium
      - The sticky framing-error bit lived in the core, so a W1C came back
@@ -83,7 +83,7 @@ column says what has been run on the current design.
      - Bench run ``ring``: a drop, W1C, reads in the next ring cycle and 20
        later. Bench run ``reset_min``: core reset in each core cycle around
        a status transfer, then a REPORTS read.
-     - see runs/
+     - passes (r03)
    * - R7
      - medium
      - Handshake outputs from flops with synchronous reset still handed over
@@ -96,7 +96,7 @@ column says what has been run on the current design.
        edge after a reset pin falls (the first edge at which the logic is in
        reset) until the logic leaves reset, with resets at random phases in
        mid-traffic.
-     - see runs/
+     - passes (r03)
    * - R8
      - medium
      - After a core reset alone the core took a user before the resent
@@ -106,7 +106,7 @@ column says what has been run on the current design.
      - Bench run ``reset_core``: T, s and ENABLE programmed off their
        defaults, ``rst_n`` pulsed alone at 40 ns, a user offered from the
        first cycle after, its report's T and s checked.
-     - see runs/
+     - passes (r03)
    * - R9
      - medium
      - The LANES = 1 latency left out the pair test and the search, and its
@@ -115,7 +115,7 @@ column says what has been run on the current design.
        Only 2 and 4 meet both bounds.
      - Bench run ``workload`` prints both figures, compared with the plan's
        table.
-     - see runs/
+     - passes, 2,809 and 4,812 cycles (r03)
    * - R10
      - high
      - With the reset's assertion asynchronous, ``rst_n`` falling late in a
@@ -129,7 +129,7 @@ column says what has been run on the current design.
        resets the logic. The AND gates are gone, so every output changes
        only on its own clock.
      - The R7 monitor. Sign-off timing now covers every output path.
-     - see runs/
+     - passes (r03)
    * - R11
      - medium
      - In test mode both domains run on ``clk``. A core status flop launches
@@ -152,7 +152,7 @@ column says what has been run on the current design.
        compared with zero as before.
      - Bench run ``reset_ring``: drops, W1C, ``ring_rst_n`` pulsed alone,
        STATUS read back as 0.
-     - see runs/
+     - passes (r03)
    * - R13
      - medium
      - With ENABLE cleared during user A, the source abandons A and sends
@@ -164,4 +164,4 @@ column says what has been run on the current design.
        dropped. The specification and the model follow this rule.
      - Bench run ``enable``: ENABLE cleared in user A, B's first beat sent
        instead of A's next, B reported.
-     - see runs/
+     - passes (r03)

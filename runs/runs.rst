@@ -41,12 +41,12 @@ not reached, so the figure does not exist yet.
      - 5,339
      - r02_trial_placement.rst
    * - r03
-     - see record
-     - bench, coverage, mutants on RTL
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - b501f06
+     - bench, coverage, mutants on the RTL
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
      - r03_bench.rst
