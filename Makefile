@@ -108,7 +108,7 @@ clean-flow:
 # Tests (the README's test command, run by CI)
 # ---------------------------------------------------------------------------
 
-.PHONY: test model-test cases-test bench
+.PHONY: test model-test cases-test bench logic
 
 SIGNOFF_CONFIG := signoff/srsa.toml
 CASES_CHECK := $(ROOT)/build/cases-check
@@ -125,4 +125,8 @@ cases-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-test: model-test cases-test bench report check-floorplan early
+# Checks of the placed database that need no routing
+logic: $(BUILD)/11_placed.odb
+	signoff run $(SIGNOFF_CONFIG) --only size,structure,crossings,placement,macros,grid
+
+test: model-test cases-test bench report check-floorplan early logic

@@ -263,7 +263,148 @@ drives the test enable of every clock gate, and the SRAM chip enables are
 held low while ``scan_en`` is high.
 
 Every register bank of three bits or more that holds its value under a
-common enable has its own ``srsa_clock_gate``.
+common enable has its own ``srsa_clock_gate``. A bank with a synchronous reset
+opens its gate during reset too. Registers that load in every cycle, single
+flops and two-bit registers stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Bank
+     - Bits
+     - Enable
+   * - ingest
+     - ``u_cg_in``
+     - input registers (data, valid, last, user)
+     - 131
+     - ``s_axis_tready`` flop
+   * - ingest
+     - ``u_cg_count``
+     - beat count
+     - 11
+     - beat stored
+   * - ingest
+     - ``u_cg_beat``
+     - beat port, beam, group and data
+     - 139
+     - beat stored
+   * - ingest
+     - ``u_cg_user``
+     - sequence number, T and s snapshot
+     - 23
+     - first beat, reset
+   * - ingest
+     - ``u_cg_dropped``
+     - DROPPED count
+     - 32
+     - drop, reset
+   * - power
+     - ``u_cg_stage1`` to ``u_cg_stage3``
+     - tree registers, two rows, sum of squares, with their tags
+     - 287, 79, 43
+     - valid of the stage before
+   * - power
+     - ``u_cg_accumulator``
+     - accumulator, port and beam
+     - 45
+     - stage 3 valid, drop, reset
+   * - sorter
+     - ``gen_entry[0..3].u_cg_entry``
+     - working entry, beam and power
+     - 43 each
+     - insert into that entry
+   * - sorter
+     - ``gen_port[0..2].u_cg_table``
+     - candidate table of ports 0 to 2 (port 3 keeps the working list)
+     - 172 each
+     - port commit
+   * - sorter
+     - ``u_cg_flags``
+     - entry valid bits, port-done flags
+     - 8
+     - insert, commit, start, drop, reset
+   * - memory
+     - ``u_cg_write_data``
+     - shared write data
+     - 128
+     - beat stored
+   * - memory
+     - ``port[0..3].u_cg_read``
+     - read register in the port's pin channel
+     - 128 each
+     - read of that port
+   * - memory
+     - ``u_cg_data_a``, ``u_cg_data_b``
+     - A and B read data
+     - 128 each
+     - read valid
+   * - correlator
+     - ``u_cg_schedule``
+     - pair, candidate pair and group counters
+     - 12
+     - advance, clear, reset
+   * - correlator
+     - ``u_cg_operand_a``, ``u_cg_operand_b``
+     - operand words
+     - 128 each
+     - new word pair
+   * - correlator
+     - ``u_cg_result``, ``u_cg_count``
+     - result, result count
+     - 78, 7
+     - lane sum valid; result, clear, reset
+   * - lane (each)
+     - ``u_cg_tree``
+     - real and imaginary tree registers
+     - 259
+     - term valid
+   * - lane (each)
+     - ``u_cg_accumulator``
+     - carry-save sums and carries
+     - 154
+     - term valid
+   * - lane (each)
+     - ``u_cg_result``
+     - lane result
+     - 78
+     - sum done
+   * - pair test
+     - ``u_cg_operand``, ``u_cg_scaled``, ``u_cg_serial``, ``u_cg_results``
+     - operands, T x Pp', serial multiplier, result count
+     - 49, 48, 118, 7
+     - new result, scale, stepping, finish (and clear)
+   * - search
+     - ``u_cg_step``, ``u_cg_code``
+     - step counter, code digits
+     - 5, 12
+     - searching, ranking
+   * - search
+     - ``best[0..3].u_cg_best``
+     - best sum and code of each rank
+     - 52 each
+     - that rank's take
+   * - search
+     - ``u_cg_maximum``, ``u_cg_result``
+     - Pmax, result
+     - 38, 75
+     - spread test, report
+   * - report
+     - ``u_cg_sum``, ``u_cg_data``, ``u_cg_reports``
+     - summed power, output data, REPORTS count
+     - 40, 64, 32
+     - result, beat taken, report done
+   * - crossings
+     - ``u_cg_config``, ``u_cg_status``
+     - core configuration, held status word
+     - 8, 65
+     - configuration taken, status load
+   * - ring node
+     - ``u_cg_thresh``, ``u_cg_shadow``, ``u_cg_config_word``
+     - THRESH, status shadow, held configuration word
+     - 7, 65, 8
+     - write, status arrival, send
 
 Verification
 ------------

@@ -123,7 +123,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set gate [odb::dbInst_create $block $gate_master "scan_link_${chain}_$position"]
             [$gate findITerm A] connect [net_of [[lindex $previous 0] findITerm QN] "[[lindex $previous 0] getName]_scan"]
             [$gate findITerm B] connect $test_mode
-            set gated [odb::dbNet_create $block "scan_link_${chain}_$position"]
+            set gated [odb::dbNet_create $block "scan_linked_${chain}_$position"]
             [$gate findITerm Y] connect $gated
             set si [$inst findITerm SI]
             $si disconnect
@@ -148,8 +148,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     # The chain's last register drives scan_out, in place of the RTL's tie.
     set out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$out getNet]
     $out disconnect
     $out connect [net_of [[lindex $previous 0] findITerm QN] "[[lindex $previous 0] getName]_scan"]
+
+    # Synthesis buffered the tie to the port. The buffer would keep driving
+    # a net of the port's name, so it goes with the tie behind it.
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+        set driver "NULL"
+        set loads 0
+        foreach iterm [$tied getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$driver eq "NULL" || $loads > 0} break
+        set upstream "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set upstream [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tied
+        set tied $upstream
+    }
     puts "chain $chain: [llength $order] flops"
 }
 close $report

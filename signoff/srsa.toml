@@ -51,3 +51,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the test_mode gates on the links between clock domains are added after synthesis by flow/scan.tcl and flow/scan_stitch.tcl"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[47]"]
+reason = "bit 47 is 0 in both report beats by the report layout: beat 0 leaves it reserved and beat 1 carries power in bits 39 to 0 only"

@@ -32,7 +32,7 @@ sign-off are the next stage of work.
 | DRC, LVS | clean | not run | |
 
 The runs are recorded in [runs/](runs/runs.rst). Every target that is not met
-or not yet measured is listed in `signoff/pending` or `tb/pending`.
+or not yet measured is listed in `signoff/pending`, with its figure.
 
 ## Layout of the repository
 
@@ -57,7 +57,8 @@ counts as signed off.
 ## Use
 
 ```
-make test          # the CI checks: model, bench, mutants, coverage, flow to placement, early sign-off, floorplan check
+make test          # the CI checks: model self-test, case reproducibility, bench, mutants, coverage,
+                   # flow to detailed placement, floorplan check, early sign-off, logic checks of the placed database
 make place         # synthesis and our stages through detailed placement
 make early         # signoff --early on the placed database
 ```
