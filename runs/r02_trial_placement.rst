@@ -68,5 +68,23 @@ The utilization is 53.8% before clock tree, hold buffers and repair, which add
 8 to 24% of cell area by the closing notes. The routed figure decides the
 outline at RTL freeze (R3), so the outline stays as the plan derived it.
 
+Each of our own checks was seen to fail once on a bad input, in a scratch
+copy that is not kept: the floorplan check with ``s_axis_tdata[0]`` moved to
+the east edge (``pin_sides``, exit 1); the strict SDC read with a constraint
+naming a missing port (FLW-0001); the timing check with the reset input delays
+removed (FLW-0060, unconstrained endpoints); and the grid stage with the M7 to
+M8 connection removed (FLW-0030, ``check_power_grid``). The macro legality
+check in ``flow/macros.tcl`` and the open-supply check in
+``flow/global_place.tcl`` have not been tried on a bad database.
+
+The logic checks of the placed database (``make logic``: size, structure,
+crossings, placement, macros, grid) first failed on the stitched netlist:
+the net and the gate of each scan link between the clock domains had the same
+name, which a Verilog netlist cannot hold, and synthesis had buffered the
+RTL's tie on ``scan_out``, so that the buffer and the chain both drove the
+port. The stitching script now names the link nets apart and removes the tie
+and its buffer. With that, and an allowance for the reserved report bit 47,
+all six checks pass, crossings with 9 of 9 items.
+
 Not run here: clock tree synthesis, global and detailed routing (so no
 overflow or DRC figure), the shift-mode timing and the fast-corner setup.
