@@ -12,9 +12,22 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 # Flow: ORFS synthesis, then our own stages, one database each
 # ---------------------------------------------------------------------------
 
-RTL := $(wildcard $(ROOT)/rtl/*.v)
-COMMON := $(FLOW)/settings.tcl $(FLOW)/load.tcl
-TIMED := $(COMMON) $(FLOW)/srsa_func.sdc
+# A stage is redone when the content of its inputs changes, not their
+# dates: each source stands in the rules by a hash file, which is rewritten
+# only when the source's hash differs.
+HASHES := $(ROOT)/build/hash
+src = $(patsubst $(ROOT)/%,$(HASHES)/%.md5,$(1))
+
+$(HASHES)/%.md5: $(ROOT)/% FORCE
+	@mkdir -p $(@D)
+	@md5sum < $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: FORCE
+FORCE:
+
+RTL := $(call src,$(wildcard $(ROOT)/rtl/*.v))
+COMMON := $(call src,$(FLOW)/settings.tcl $(FLOW)/load.tcl)
+TIMED := $(COMMON) $(call src,$(FLOW)/srsa_func.sdc)
 SYNTH := $(BUILD)/results/asap7/srsa/base/1_synth.odb
 
 # The platform sets DONT_USE_CELLS after the design configuration, so
@@ -28,7 +41,8 @@ define stage
 	$(OPENROAD) -log $(BUILD)/log/$(2).log $(FLOW)/$(1).tcl
 endef
 
-.PHONY: flow ci-flow synth floorplan macros pins grid taps scan slices global stitch place report
+.PHONY: flow ci-flow synth floorplan macros pins grid taps scan slices global stitch place report \
+	cts shift groute route eco final gds
 
 flow: report
 ci-flow: global
@@ -45,43 +59,73 @@ global: $(BUILD)/9_global.odb
 stitch: $(BUILD)/10_stitched.odb
 place: $(BUILD)/11_placed.odb
 report: $(BUILD)/report/placed_summary.txt
+cts: $(BUILD)/12_cts.odb
+shift: $(BUILD)/13_shift.odb
+groute: $(BUILD)/14_groute.odb
+route: $(BUILD)/15_routed.odb
+eco: $(BUILD)/16_eco.odb
+final: $(BUILD)/17_final.odb
+gds: $(BUILD)/srsa_final.gds
 
-$(SYNTH): $(RTL) $(FLOW)/config.mk $(FLOW)/srsa_func.sdc
+$(SYNTH): $(RTL) $(call src,$(FLOW)/config.mk $(FLOW)/srsa_func.sdc)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(BUILD)/2_floorplan.odb: $(SYNTH) $(FLOW)/floorplan.tcl $(COMMON)
+$(BUILD)/2_floorplan.odb: $(SYNTH) $(call src,$(FLOW)/floorplan.tcl) $(COMMON)
 	$(call stage,floorplan,2_floorplan)
 
-$(BUILD)/3_macros.odb: $(BUILD)/2_floorplan.odb $(FLOW)/macros.tcl $(COMMON)
+$(BUILD)/3_macros.odb: $(BUILD)/2_floorplan.odb $(call src,$(FLOW)/macros.tcl) $(COMMON)
 	$(call stage,macros,3_macros)
 
-$(BUILD)/4_pins.odb: $(BUILD)/3_macros.odb $(FLOW)/pins.tcl $(COMMON)
+$(BUILD)/4_pins.odb: $(BUILD)/3_macros.odb $(call src,$(FLOW)/pins.tcl) $(COMMON)
 	$(call stage,pins,4_pins)
 
-$(BUILD)/5_grid.odb: $(BUILD)/4_pins.odb $(FLOW)/grid.tcl $(COMMON)
+$(BUILD)/5_grid.odb: $(BUILD)/4_pins.odb $(call src,$(FLOW)/grid.tcl) $(COMMON)
 	$(call stage,grid,5_grid)
 
-$(BUILD)/6_taps.odb: $(BUILD)/5_grid.odb $(FLOW)/taps.tcl $(COMMON)
+$(BUILD)/6_taps.odb: $(BUILD)/5_grid.odb $(call src,$(FLOW)/taps.tcl) $(COMMON)
 	$(call stage,taps,6_taps)
 
-$(BUILD)/7_scan.odb: $(BUILD)/6_taps.odb $(FLOW)/scan.tcl $(COMMON)
+$(BUILD)/7_scan.odb: $(BUILD)/6_taps.odb $(call src,$(FLOW)/scan.tcl) $(COMMON)
 	$(call stage,scan,7_scan)
 
-$(BUILD)/8_slices.odb: $(BUILD)/7_scan.odb $(FLOW)/slice_place.tcl $(COMMON)
+$(BUILD)/8_slices.odb: $(BUILD)/7_scan.odb $(call src,$(FLOW)/slice_place.tcl) $(COMMON)
 	$(call stage,slice_place,8_slices)
 
-$(BUILD)/9_global.odb: $(BUILD)/8_slices.odb $(FLOW)/global_place.tcl $(TIMED)
+$(BUILD)/9_global.odb: $(BUILD)/8_slices.odb $(call src,$(FLOW)/global_place.tcl) $(TIMED)
 	$(call stage,global_place,9_global)
 
-$(BUILD)/10_stitched.odb: $(BUILD)/9_global.odb $(FLOW)/scan_stitch.tcl $(COMMON)
+$(BUILD)/10_stitched.odb: $(BUILD)/9_global.odb $(call src,$(FLOW)/scan_stitch.tcl) $(COMMON)
 	$(call stage,scan_stitch,10_stitched)
 
-$(BUILD)/11_placed.odb: $(BUILD)/10_stitched.odb $(FLOW)/detail_place.tcl $(TIMED)
+$(BUILD)/11_placed.odb: $(BUILD)/10_stitched.odb $(call src,$(FLOW)/detail_place.tcl) $(TIMED)
 	$(call stage,detail_place,11_placed)
 
-$(BUILD)/report/placed_summary.txt: $(BUILD)/11_placed.odb $(FLOW)/report.tcl $(TIMED)
+$(BUILD)/report/placed_summary.txt: $(BUILD)/11_placed.odb $(call src,$(FLOW)/report.tcl) $(TIMED)
 	$(call stage,report,12_report)
+
+$(BUILD)/12_cts.odb: $(BUILD)/11_placed.odb $(call src,$(FLOW)/cts.tcl) $(TIMED)
+	$(call stage,cts,12_cts)
+
+$(BUILD)/13_shift.odb: $(BUILD)/12_cts.odb $(call src,$(FLOW)/shift_hold.tcl) $(COMMON) $(call src,$(FLOW)/srsa_shift.sdc)
+	$(call stage,shift_hold,13_shift)
+
+$(BUILD)/14_groute.odb: $(BUILD)/13_shift.odb $(call src,$(FLOW)/global_route.tcl) $(TIMED)
+	$(call stage,global_route,14_groute)
+
+$(BUILD)/15_routed.odb: $(BUILD)/14_groute.odb $(call src,$(FLOW)/detail_route.tcl) $(COMMON)
+	$(call stage,detail_route,15_routed)
+
+$(BUILD)/16_eco.odb: $(BUILD)/15_routed.odb $(call src,$(FLOW)/eco.tcl) $(TIMED)
+	$(call stage,eco,16_eco)
+
+$(BUILD)/17_final.odb: $(BUILD)/16_eco.odb $(call src,$(FLOW)/final.tcl) $(COMMON)
+	$(call stage,final,17_final)
+
+# The SRAM views have no layout, so the stream keeps them as empty cells.
+$(BUILD)/srsa_final.gds: $(BUILD)/17_final.odb
+	$(ORFS) do-gds GDS_ALLOW_EMPTY='fakeram.*'
+	cp $(BUILD)/results/asap7/srsa/base/6_final.gds $@
 
 # ---------------------------------------------------------------------------
 # Flow checks
@@ -93,7 +137,29 @@ check-floorplan: $(BUILD)/11_placed.odb
 	$(OPENROAD) $(FLOW)/check_floorplan.tcl
 
 early: $(BUILD)/11_placed.odb
-	signoff run signoff/srsa.toml --early $(BUILD)/11_placed.odb
+	signoff run signoff/srsa.toml --out build/signoff-early --early $(BUILD)/11_placed.odb
+
+# ---------------------------------------------------------------------------
+# Own simulations of netlist and RTL
+# ---------------------------------------------------------------------------
+
+.PHONY: scan-sim scan-sim-negative xprop xprop-negative sram-hold
+
+scan-sim: $(BUILD)/17_final.odb
+	$(ROOT)/tb/scan/run_scan.sh $(BUILD)/srsa_final.v $(BUILD)/scan_chains.tsv
+
+scan-sim-negative: $(BUILD)/17_final.odb
+	$(ROOT)/tb/scan/run_negative.sh $(BUILD)/srsa_final.v $(BUILD)/scan_chains.tsv
+
+xprop:
+	$(ROOT)/tb/xprop/run_xprop.sh
+
+xprop-negative:
+	$(ROOT)/tb/xprop/run_negative.sh
+
+# Hold at the SRAM inputs after the tree
+sram-hold: $(BUILD)/12_cts.odb
+	$(OPENROAD) $(FLOW)/report_sram_hold.tcl
 
 # ---------------------------------------------------------------------------
 # Housekeeping
@@ -123,10 +189,11 @@ cases-test:
 	diff -r --exclude=README.rst $(CASES_CHECK) tests/cases
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff-bench --only lock,design,bench,mutants,coverage
 
 # Checks of the placed database that need no routing
 logic: $(BUILD)/11_placed.odb
-	signoff run $(SIGNOFF_CONFIG) --only size,structure,crossings,placement,macros,grid
+	signoff run $(SIGNOFF_CONFIG) -D database=11_placed --out build/signoff-logic \
+		--only size,structure,crossings,placement,macros,grid
 
 test: model-test cases-test bench report check-floorplan early logic

@@ -53,6 +53,7 @@ module srsa_membank (
             reg       ce_q;
             reg       we_q;
             reg [7:0] addr_q;
+            wire      ce_pin;
 
             wire read_a = (rd_port_a == PORT) & (rd_beam_a[4] == HIGH);
             wire read_b = (rd_port_b == PORT) & (rd_beam_b[4] == HIGH);
@@ -73,9 +74,13 @@ module srsa_membank (
                 end
             end
 
+            // ce_q is a scan flop like the rest, so the enable is also
+            // blocked at the pin while the chains shift.
+            assign ce_pin = ce_q & ~scan_en;
+
             srsa_sram u_sram (
                 .clk   (clk),
-                .ce    (ce_q),
+                .ce    (ce_pin),
                 .we    (we_q),
                 .addr  (addr_q),
                 .wdata (write_data),

@@ -1,9 +1,14 @@
 include = "signoff/srsa.limits.toml"
 design = "design.json"
 
+# The signed-off database is the final one. CI, which builds only to
+# detailed placement, sets database = "11_placed" for its logic checks.
+[vars]
+database = "17_final"
+
 [files]
 synth = "build/flow/results/asap7/srsa/base/1_2_yosys.v"
-odb = "build/flow/11_placed.odb"
+odb = "build/flow/$database.odb"
 gds = "build/flow/srsa_final.gds"
 
 [[macro]]

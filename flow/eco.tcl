@@ -1,0 +1,89 @@
+# ECO on the routed database
+# Extracted parasitics show what routing left. Where setup or hold misses,
+# the cells are repaired, the nets they touch are routed again, and the
+# rest of the wiring stays. With nothing to repair the database passes on
+# unchanged.
+source [file dirname [info script]]/settings.tcl
+set input $build_dir/15_routed.odb
+set timing 1
+set ::clock_tree_built 1
+source $flow_dir/load.tcl
+
+set_dont_use [get_lib_cells $dont_use_cells]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc extract {name} {
+    global platform_dir build_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$name.spef
+    read_spef -corner slow $build_dir/$name.spef
+    read_spef -corner fast $build_dir/$name.spef
+}
+
+extract 15_routed
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+utl::info FLW 140 [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
+
+if {$setup < 0 || $hold < 0} {
+    # cells and their places before the repair
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    # The repair estimates new wires from the global routes, while the
+    # extracted parasitics stay on the nets that it does not touch.
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -hold -hold_margin 2 -setup_margin 0 -max_buffer_percent 2
+
+    # Only the repaired cells and their neighbours move.
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # wires of every net whose pins changed or moved
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::info FLW 141 "[dict size $touched] nets routed again"
+    global_route -end_incremental
+    global_connect
+
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+    detailed_route \
+        -output_drc $build_dir/report/eco_drc.rpt \
+        -verbose 1
+
+    extract 16_eco
+    utl::info FLW 142 [format "after the ECO: setup %.1f ps, hold %.1f ps" \
+        [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
+
+write_db $build_dir/16_eco.odb

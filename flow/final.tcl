@@ -1,0 +1,32 @@
+# Fill, supplies, and the views for the GDS and sign-off
+source [file dirname [info script]]/settings.tcl
+set input $build_dir/16_eco.odb
+set timing 0
+source $flow_dir/load.tcl
+
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+
+utl::teeStringBegin
+check_placement -verbose
+set placement [utl::teeStringEnd]
+if {[regexp {DPL-0[0-9]+.*(violation|overlap|not placed)} $placement]} {
+    utl::error FLW 150 "placement is not legal"
+}
+
+write_db $build_dir/17_final.odb
+
+# The GDS is streamed by the ORFS step from the DEF in its results folder.
+set results $build_dir/results/asap7/srsa/base
+write_def $results/6_final.def
+
+# netlist without taps, fill and decap
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog $build_dir/srsa_final.v -remove_cells $physical

@@ -1,0 +1,51 @@
+# Global routing, repair on routed estimates, antenna check
+source [file dirname [info script]]/settings.tcl
+set input $build_dir/13_shift.odb
+set timing 1
+set ::clock_tree_built 1
+source $flow_dir/load.tcl
+
+set_dont_use [get_lib_cells $dont_use_cells]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+file mkdir $build_dir/report
+global_route \
+    -congestion_iterations 30 \
+    -congestion_report_file $build_dir/report/congestion.rpt \
+    -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair on routed estimates
+# Cells that change are placed again and their nets rerouted in the same
+# session, so the guides stay whole.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $build_dir/report/congestion_repair.rpt
+
+global_connect
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# The kit has no antenna rules, so this only confirms that none apply.
+check_antennas
+
+utl::teeStringBegin
+check_placement -verbose
+set placement [utl::teeStringEnd]
+if {[regexp {DPL-0[0-9]+.*(violation|overlap|not placed)} $placement]} {
+    utl::error FLW 120 "placement is not legal"
+}
+
+write_db $build_dir/14_groute.odb

@@ -1,0 +1,32 @@
+# Hold repair in scan shift
+# The functional constraints hold scan_en low, so shift paths, and the chain
+# links between the core and the ring node's tree behind the clock mux, are
+# only timed here. Setup in shift has the whole 10 ns period.
+source [file dirname [info script]]/settings.tcl
+set input $build_dir/12_cts.odb
+set timing 1
+set ::clock_tree_built 1
+set sdc_file $flow_dir/srsa_shift.sdc
+source $flow_dir/load.tcl
+
+set_dont_use [get_lib_cells $dont_use_cells]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
+utl::teeStringBegin
+check_placement -verbose
+set placement [utl::teeStringEnd]
+if {[regexp {DPL-0[0-9]+.*(violation|overlap|not placed)} $placement]} {
+    utl::error FLW 110 "placement is not legal"
+}
+
+write_db $build_dir/13_shift.odb
