@@ -2,7 +2,9 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW := $(ROOT)/flow
-BUILD := $(ROOT)/build/flow
+# BUILD can name another folder for a second run beside the first.
+BUILD ?= $(ROOT)/build/flow
+export FLOW_BUILD := $(BUILD)
 
 # Runs are pinned to 8 threads so that they repeat exactly.
 NUM_CORES := 8
@@ -32,7 +34,7 @@ SYNTH := $(BUILD)/results/asap7/srsa/base/1_synth.odb
 
 # The platform sets DONT_USE_CELLS after the design configuration, so
 # DFFHQx4 (no scan twin) is added here on make's command line.
-ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW)/config.mk NUM_CORES=$(NUM_CORES) \
+ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW)/config.mk NUM_CORES=$(NUM_CORES) WORK_HOME=$(BUILD) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
 # stage script, database written
@@ -42,7 +44,7 @@ define stage
 endef
 
 .PHONY: flow ci-flow synth floorplan macros pins grid taps scan slices global stitch place report \
-	cts shift groute route eco final gds
+	cts shift groute route eco final gds final-report
 
 flow: report
 ci-flow: global
@@ -66,6 +68,7 @@ route: $(BUILD)/15_routed.odb
 eco: $(BUILD)/16_eco.odb
 final: $(BUILD)/17_final.odb
 gds: $(BUILD)/srsa_final.gds
+final-report: $(BUILD)/report/final_summary.txt
 
 $(SYNTH): $(RTL) $(call src,$(FLOW)/config.mk $(FLOW)/srsa_func.sdc)
 	$(ORFS) clean_synth
@@ -127,6 +130,9 @@ $(BUILD)/srsa_final.gds: $(BUILD)/17_final.odb
 	$(ORFS) do-gds GDS_ALLOW_EMPTY='fakeram.*'
 	cp $(BUILD)/results/asap7/srsa/base/6_final.gds $@
 
+$(BUILD)/report/final_summary.txt: $(BUILD)/17_final.odb $(call src,$(FLOW)/report_final.tcl) $(TIMED)
+	$(call stage,report_final,18_report)
+
 # ---------------------------------------------------------------------------
 # Flow checks
 # ---------------------------------------------------------------------------
@@ -138,6 +144,21 @@ check-floorplan: $(BUILD)/11_placed.odb
 
 early: $(BUILD)/11_placed.odb
 	signoff run signoff/srsa.toml --out build/signoff-early --early $(BUILD)/11_placed.odb
+
+# ---------------------------------------------------------------------------
+# Own checks of the final database
+# ---------------------------------------------------------------------------
+
+.PHONY: check-final check-clocks check-negative
+
+check-final: $(BUILD)/17_final.odb
+	$(OPENROAD) $(FLOW)/check_final.tcl
+
+check-clocks: $(BUILD)/17_final.odb
+	$(OPENROAD) $(FLOW)/check_clocks.tcl
+
+check-negative: $(BUILD)/17_final.odb
+	$(ROOT)/tests/checks/run_negative.sh
 
 # ---------------------------------------------------------------------------
 # Own simulations of netlist and RTL
@@ -160,6 +181,33 @@ xprop-negative:
 # Hold at the SRAM inputs after the tree
 sram-hold: $(BUILD)/12_cts.odb
 	$(OPENROAD) $(FLOW)/report_sram_hold.tcl
+
+# ---------------------------------------------------------------------------
+# Sign-off: every result from a clean checkout to the GDS, the sign-off run
+# and our own scripts. A step that fails does not stop the rest; the
+# summary lists each with its time, and the target fails if any did.
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff sign-off-run
+SUMMARY := $(ROOT)/build/summary
+
+sign-off-run: $(BUILD)/srsa_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+
+OWN_STEPS := final-report check-final check-clocks sram-hold check-negative scan-sim scan-sim-negative \
+	xprop xprop-negative
+
+signoff:
+	@rm -rf $(SUMMARY) && mkdir -p $(SUMMARY)
+	@status=0; \
+	for step in gds sign-off-run $(OWN_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(SUMMARY)/$$step.log 2>&1; then result=done; else result=FAILED; status=1; fi; \
+		line="$$(printf '%-18s %-7s %6d s' $$step $$result $$(( $$(date +%s) - start )))"; \
+		if [ $$step = sign-off-run ]; then line="$$line  $$(grep -E '^SIGNOFF ' $(SUMMARY)/$$step.log | tail -n 1)"; fi; \
+		echo "$$line" | tee -a $(SUMMARY)/summary.txt; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Housekeeping

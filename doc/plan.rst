@@ -207,6 +207,35 @@ replacement comes before the script, so the sites fit the scan flops. Our own
 check compares the final database with the scripted sites, and at least 95%
 must lie within two rows and 2 um.
 
+Clock trees
+-----------
+
+The ``clk`` tree is built by the tree builder from a root buffer by the
+south pin, with LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers and clusters of
+up to 20 sinks within 40 um. Its wires are estimated on M5, because the
+platform's clock wire estimate (51 ohm/um) is an average over the lower
+layers and M5 has 19. The 55 clock gates hang on the upper levels, and every
+gated bank has a branch of its own below its gate.
+
+The builder would put the SRAMs on a macro tree of their own, balanced apart
+from the registers. We take their clock pins off the net before the tree is
+built. After it, each pair of SRAMs gets a ``BUFx4`` between its two clock
+pins at the top of the pin channel, fed from the ungated tree net that brings
+the pins nearest 35 ps ahead of the mean register arrival. The macro then
+samples its inputs early, which gives the 50 ps of hold that the macro needs
+(see Budgets) without a buffer chain on each of its 1,104 input pins.
+
+``ring_clk`` enters at the south edge below the east strip and passes
+``srsa_clock_mux`` into a short tree of its own. In test mode the mux takes
+``clk``. Fed straight from the pin, the ring tree would then end some 250 ps
+ahead of the core's, and every shift and capture path between the two would
+need that much hold delay, which the functional crossings cannot carry. The
+mux's ``clk`` input is therefore fed from the ``clk`` tree at the level where
+the two trees end together.
+
+Port budgets count from the mean clock arrival at the registers, so the
+constraints are read again once the tree is built, before timing repair.
+
 Power grid
 ----------
 

@@ -16,6 +16,15 @@ while {[gets $sites line] >= 0} {
 }
 close $sites
 
+# port buffers
+# Every port that switches gets a buffer of its own next to its pin.
+# buffer_ports leaves out the inputs held by case analysis, scan_en and
+# test_mode, so those get theirs by name.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+foreach port {scan_en test_mode} {
+    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 0.5 [lindex $tie_low 0]/[lindex $tie_low 1]

@@ -4,7 +4,14 @@ set input $build_dir/16_eco.odb
 set timing 0
 source $flow_dir/load.tcl
 
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each Vt has its own implant, so every flavour brings its own fill.
+set fill {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill
 global_connect
 
 utl::teeStringBegin

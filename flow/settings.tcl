@@ -5,7 +5,7 @@ set die_height 141.0
 # paths
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
-set build_dir $root_dir/build/flow
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$root_dir/build/flow"}]
 set synth_odb $build_dir/results/asap7/srsa/base/1_synth.odb
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set slice_sites $build_dir/slice_sites.tsv

@@ -1,4 +1,4 @@
-# Hold repair in scan shift
+# Scan enable tree and hold repair in scan shift
 # The functional constraints hold scan_en low, so shift paths, and the chain
 # links between the core and the ring node's tree behind the clock mux, are
 # only timed here. Setup in shift has the whole 10 ns period.
@@ -14,6 +14,10 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
+
+# scan_en is constant in the functional constraints, so its tree of
+# buffers to every scan flop is built here, where it switches.
+repair_design
 
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
 detailed_placement
