@@ -207,6 +207,26 @@ replacement comes before the script, so the sites fit the scan flops. Our own
 check compares the final database with the scripted sites, and at least 95%
 must lie within two rows and 2 um.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit c4c5f8b. Its last change gates the SRAM chip
+enables with ``scan_en`` at the macro pins, after the scan shift simulation
+of the placed netlist showed every enable following chain data. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and its commit names it.
+
+The outline was fixed from the first routed run (r04). Its routed database
+holds 6,027.6 um2 of standard cells, 127.0 um2 of taps and 11,235.8 um2 of
+macros, 17,390.4 um2 in all, so 56% needs a core of 31,054 um2. With the
+1.08 um margin on each side and a width 1.6 times the height, that gives a
+die of 225.6 x 141.0 um. We keep 226.0 x 141.0 um (1.603 to 1), which puts
+the sites on whole rows (514 rows of 0.27 um) and leaves the core at
+223.83 x 138.78 um, 31,063 um2, and 55.98% utilization. The core is wide
+enough for the macro row (198 um) and the east strip (22 um), so neither the
+channels nor the strip had to change. ``signoff/srsa.toml`` holds the die
+width and height and a utilization of 55.5 to 56.5% as goals.
+
 Clock trees
 -----------
 

@@ -130,6 +130,7 @@ verdict layers [expr {$max_routing_layer eq "M7" && ![llength $high] && $supply_
     "top signal layer $max_routing_layer, signal pins above M7: [llength $high], supply pins on M9: $supply_pins"
 
 # scan chains, traced from scan_in to scan_out
+source $flow_dir/scan_trace.tcl
 set lengths {}
 set chain_ok 1
 set on_chains 0
@@ -137,25 +138,21 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set last ""
-    set steps 0
-    while {$net ne "NULL" && [incr steps] < 100000} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI"} {
-                incr length
-                set last [$inst getName]
-                set next [[$inst findITerm QN] getNet]
-            } elseif {[string match scan_link_* [$inst getName]] && $pin eq "A"} {
-                set next [[$inst findITerm Y] getNet]
-            }
+    set ended 0
+    while {$net ne "NULL"} {
+        set stops [next_stops $net "scan_out\[$chain\]"]
+        if {[llength $stops] != 1} break
+        lassign [lindex $stops 0] kind target
+        if {$kind eq "port"} {
+            set ended 1
+            break
         }
-        set reached [$block findBTerm "scan_out\[$chain\]"]
-        if {[$reached getNet] eq $net} break
-        set net $next
+        incr length
+        set last [$target getName]
+        set net [[$target findITerm QN] getNet]
+        if {$length > 100000} break
     }
-    if {$net eq "NULL" || [string match *sync_first* $last]} {
+    if {!$ended || [string match *sync_first* $last]} {
         set chain_ok 0
     }
     lappend lengths $length

@@ -31,10 +31,14 @@ clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 25 \
     -balance_levels \
     -repair_clock_nets
+
+# The builder can leave a leaf buffer far from its cluster, and such a
+# wire gave 82 ps of clock slew at TT against the 60 ps limit.
+repair_clock_nets -max_wire_length 40
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -14,11 +14,12 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# parasitics from a database on disk, read into this session
 proc extract {name} {
-    global platform_dir build_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/$name.spef
+    global flow_dir build_dir
+    set ::env(EXTRACT_DB) $build_dir/$name.odb
+    set ::env(EXTRACT_SPEF) $build_dir/$name.spef
+    exec openroad -no_init -exit -threads [ord::thread_count] $flow_dir/extract.tcl >@ stdout 2>@ stderr
     read_spef -corner slow $build_dir/$name.spef
     read_spef -corner fast $build_dir/$name.spef
 }
@@ -81,9 +82,10 @@ if {$setup < 0 || $hold < 0} {
         -output_drc $build_dir/report/eco_drc.rpt \
         -verbose 1
 
+    write_db $build_dir/16_eco.odb
     extract 16_eco
     utl::info FLW 142 [format "after the ECO: setup %.1f ps, hold %.1f ps" \
         [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+} else {
+    file copy -force $build_dir/15_routed.odb $build_dir/16_eco.odb
 }
-
-write_db $build_dir/16_eco.odb

@@ -23,9 +23,7 @@ if {[regexp {DPL-0[0-9]+.*(violation|overlap|not placed)} $placement]} {
 
 write_db $build_dir/17_final.odb
 
-# The GDS is streamed by the ORFS step from the DEF in its results folder.
-set results $build_dir/results/asap7/srsa/base
-write_def $results/6_final.def
+write_def $build_dir/srsa_final.def
 
 # netlist without taps, fill and decap
 set physical {}

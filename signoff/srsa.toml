@@ -62,3 +62,20 @@ reason = "scan flops, chains and the test_mode gates on the links between clock 
 what = "constant_output"
 names = ["m_axis_tdata[47]"]
 reason = "bit 47 is 0 in both report beats by the report layout: beat 0 leaves it reserved and beat 1 carries power in bits 39 to 0 only"
+
+# Outline, fixed at RTL freeze from the routed run r04: 226.0 x 141.0 um
+# (1.60 to 1) gives 56.0% utilization on the routed database.
+[[goal]]
+figure = "die_width_um"
+min = 226.0
+max = 226.0
+
+[[goal]]
+figure = "die_height_um"
+min = 141.0
+max = 141.0
+
+[[goal]]
+figure = "utilisation_pct"
+min = 55.5
+max = 56.5
