@@ -32,6 +32,15 @@ detailed_placement
 global_route -end_incremental \
     -congestion_report_file $build_dir/report/congestion_repair.rpt
 
+# Hold buffers and their legalization cost setup again (27 ps in r05), so
+# setup gets a second round on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $build_dir/report/congestion_repair.rpt
+
 global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
