@@ -42,9 +42,12 @@ if {$setup < 0 || $hold < 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100
     repair_timing -hold -hold_margin 2 -setup_margin 0 -max_buffer_percent 2
 
-    # Only the repaired cells and their neighbours move.
+    # Only new and resized cells move. A resized cell kept locked in place
+    # would overlap its neighbour.
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        set name [$inst getName]
+        if {[dict exists $before $name] && ![[$inst getMaster] isBlock]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
         }
     }
