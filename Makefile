@@ -128,7 +128,8 @@ $(BUILD)/17_final.odb: $(BUILD)/16_eco.odb $(call src,$(FLOW)/final.tcl) $(COMMO
 # The ORFS step streams the DEF in its results folder. The SRAM views have
 # no layout, so the stream keeps them as empty cells.
 $(BUILD)/srsa_final.gds: $(BUILD)/17_final.odb $(call src,$(FLOW)/def_for_stream.py)
-	python3 $(FLOW)/def_for_stream.py $(BUILD)/srsa_final.def $(BUILD)/results/asap7/srsa/base/6_final.def
+	python3 $(FLOW)/def_for_stream.py $(BUILD)/srsa_final.def $(BUILD)/results/asap7/srsa/base/6_final.def \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 	$(ORFS) do-gds GDS_ALLOW_EMPTY='fakeram.*'
 	cp $(BUILD)/results/asap7/srsa/base/6_final.gds $@
 

@@ -32,10 +32,13 @@ detailed_placement
 global_route -end_incremental \
     -congestion_report_file $build_dir/report/congestion_repair.rpt
 
-# Hold buffers and their legalization cost setup again (27 ps in r05), so
-# setup gets a second round on the new routes.
+# Hold buffers and their legalization cost setup again (27 ps in the second
+# pass), so setup gets a second round on the new routes. Delay cells with
+# long wires came out over the kit's 320 ps slew once routed, so the
+# design repair keeps a margin.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 detailed_placement
 global_route -end_incremental \

@@ -17,7 +17,22 @@ report_worst_slack -min -digits 1
 
 # scan_en is constant in the functional constraints, so its tree of
 # buffers to every scan flop is built here, where it switches.
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+
+# The reset pins reach the first synchronizer stages straight from their
+# port buffers. In shift they are timed on clk with no exception, and
+# routed they missed hold by 6 ps, so each gets a delay cell.
+set block [ord::get_db_block]
+foreach port {rst_n ring_rst_n} {
+    set loads [[[$block findBTerm $port] getNet] getITerms]
+    set port_buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+        utl::error FLW 111 "$port has no port buffer of its own"
+    }
+    set buffered [[$port_buffer findITerm Y] getNet]
+    insert_buffer -net [$buffered getName] -buffer_cell HB2xp67_ASAP7_75t_R \
+        -buffer_name ${port}_delay -net_name ${port}_delayed
+}
 
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
 detailed_placement

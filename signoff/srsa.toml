@@ -2,14 +2,16 @@ include = "signoff/srsa.limits.toml"
 design = "design.json"
 
 # The signed-off database is the final one. CI, which builds only to
-# detailed placement, sets database = "11_placed" for its logic checks.
+# detailed placement, sets database = "11_placed" for its logic checks, and
+# flow names another build folder of the flow (the Makefile's BUILD).
 [vars]
 database = "17_final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/results/asap7/srsa/base/1_2_yosys.v"
-odb = "build/flow/$database.odb"
-gds = "build/flow/srsa_final.gds"
+synth = "$flow/results/asap7/srsa/base/1_2_yosys.v"
+odb = "$flow/$database.odb"
+gds = "$flow/srsa_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
