@@ -53,7 +53,8 @@ column says what has been run on the current design.
        channels rather than change the utilization.
      - Trial run to routing before freeze. The floorplan check reports the
        utilization and core width.
-     - open until the first routed run
+     - closed at RTL freeze: 55.98% routed (r04), outline fixed at 226.0 x
+       141.0 um, held by ``make check-final`` and sign-off goals
    * - R4
      - medium
      - The macro inputs need 50 ps of hold at every corner plus 8 ps of
@@ -63,7 +64,10 @@ column says what has been run on the current design.
        counted in the cell budget.
      - FF hold report on ``wd_in``, ``addr_in``, ``we_in``, ``ce_in``
        after the clock tree, then sign-off hold at FF.
-     - not run yet (no clock tree)
+     - SRAM clocks on the register tree, but 48 to 86 ps after their input
+       registers at SS, not ahead (r06). Hold at the SRAM inputs closes with
+       28 delay cells (``make sram-hold``); sign-off hold at FF misses by
+       5.4 ps on two SI pins, none at an SRAM
    * - R5
      - medium
      - M6 and M8 both run horizontally, so short M7 straps where they met
@@ -72,7 +76,8 @@ column says what has been run on the current design.
        kit's cut pitches.
      - ``check_power_grid`` on VDD and VSS in the flow (CI), then sign-off
        grid and ir with 2.5 mW per SRAM.
-     - check_power_grid passes in the flow (r02). Sign-off grid and ir not run yet
+     - passes: sign-off grid, and ir at 1.02% static drop with 2.5 mW per
+       SRAM (r04)
    * - R6
      - medium
      - The sticky framing-error bit lived in the core, so a W1C came back

@@ -241,9 +241,12 @@ The builder would put the SRAMs on a macro tree of their own, balanced apart
 from the registers. We take their clock pins off the net before the tree is
 built. After it, each pair of SRAMs gets a ``BUFx4`` between its two clock
 pins at the top of the pin channel, fed from the ungated tree net that brings
-the pins nearest 35 ps ahead of the mean register arrival. The macro then
-samples its inputs early, which gives the 50 ps of hold that the macro needs
-(see Budgets) without a buffer chain on each of its 1,104 input pins.
+the pins nearest 35 ps ahead of the mean register arrival, so that the
+macro samples its inputs early and gets the 50 ps of hold that it needs (see
+Budgets) without a buffer chain on each of its 1,104 input pins. Near the
+channel tops only the tree's last level is within reach, and in r06 the
+SRAM clocks came 48 to 86 ps after their input registers at SS. Hold at the
+SRAM inputs still closed with 28 delay cells, and the target stays open.
 
 ``ring_clk`` enters at the south edge below the east strip and passes
 ``srsa_clock_mux`` into a short tree of its own. In test mode the mux takes

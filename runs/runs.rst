@@ -3,7 +3,8 @@ Runs
 
 One row per run that reached a stage. Slacks are at the slow corner (setup)
 and the fast corner (hold) with 5% OCV and the specification's uncertainty,
-from ``flow/report.tcl`` unless the record says otherwise. Placement-stage
+from ``flow/report.tcl`` unless the record says otherwise. From r04 on they
+are sign-off's, on extracted parasitics with propagated clocks. Placement-stage
 figures use ideal clocks and placement parasitics. "n/r" means the stage was
 not reached, so the figure does not exist yet.
 
@@ -50,3 +51,33 @@ not reached, so the figure does not exist yet.
      - n/r
      - n/r
      - r03_bench.rst
+   * - r04
+     - c4c5f8b
+     - GDS, full sign-off (FAIL)
+     - +25.6 (func), -44,029 (shift)
+     - n/a
+     - +1.0 (func FF), -3.7 (shift)
+     - 0
+     - 20,425 (patches lost)
+     - 6,028
+     - r04_first_full_pass.rst
+   * - r05
+     - b838eba
+     - routed, sign-off before the ECO
+     - -32.0
+     - n/a
+     - -5.9 (shift)
+     - 0
+     - 0 beyond stock, 1 stream stub
+     - 6,105
+     - r05_second_pass.rst
+   * - r06
+     - 423b052
+     - GDS and full sign-off from a clean checkout, ECO stage failed (FAIL)
+     - +25.3
+     - 0
+     - -5.4 (FF)
+     - 0
+     - 0 beyond stock (69 windows)
+     - 6,098
+     - r06_make_signoff.rst

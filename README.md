@@ -5,34 +5,65 @@ It takes the beamspace spectra of one user terminal's four transmit ports,
 keeps each port's four strongest beams, correlates every candidate pair across
 ports, and reports on a 64-bit AXI4-Stream the largest set of ports and beams
 that can serve the user together. It is a flat ASAP7 block at 1.0625 GHz
-(941 ps) with eight `fakeram_256x128` SRAMs and about 40,000 placed cells,
+(941 ps) with eight `fakeram_256x128` SRAMs and about 44,000 placed cells,
 configured over the radio unit's register ring.
 
-![Placed layout, run r02](runs/r02_placed.png)
+![Routed layout, run r06](runs/r06_final.png)
 
-The block is **not signed off**. This trial netlist is placed on the designed
-floorplan at the real clock. Clock trees, routing, the GDS and the full
-sign-off are the next stage of work.
+The block is **not signed off**. `make signoff` from a clean checkout (run
+r06) builds it to the GDS and runs `signoff` in both modes at every corner,
+and our own scripts. Every check that failed there is listed in
+`signoff/pending` with its figure and cause. The RTL is frozen (see the
+plan, RTL freeze and outline).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | +32.3 ps after detailed placement, ideal clocks | r02 |
-| Hold at FF | >= 0 | -197.9 ps before the clock tree (not judged yet) | r02 |
-| User interval (bench `workload`) | <= 5,500 cycles | 4,812 | bench, r03 |
-| Report latency (all bench runs) | <= 3,400 cycles | 2,809 | bench, r03 |
-| Placed cells | about 50,000 | 37,672 (no taps), before tree and hold repair | r02 |
-| Utilization | 56% routed | 53.8% placed | r02 |
-| Outline | 1.6:1 | 226 x 141 um (1.60) | r02 |
-| SLVT share | <= 25% | 16.8% | r02 |
-| Scan chains | 16, within 10 flops | 16 stitched, 335 to 336 flops | r02 |
-| Bit slices on site | >= 95% after routing | 99.8% of 2,283 after detailed placement | r02 |
-| IR drop | <= 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+Measured in run r06 (`make signoff` from a clean checkout at 423b052, see
+its record for the ECO stage that failed there), by `signoff` unless the
+row names one of our scripts.
 
-The runs are recorded in [runs/](runs/runs.rst). Every target that is not met
-or not yet measured is listed in `signoff/pending`, with its figure.
+| Target | Specification | Measured | Met |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +25.3 ps (func), +2,956 ps (shift at 10 ns) | yes |
+| Hold at SS and FF | slack >= 0 | +8.6 ps at SS, -5.4 ps at FF on 2 SI pins | no |
+| Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed | yes |
+| Slew, capacitance | Liberty limits | 102 to 106 pins over 320 ps slew (worst 441 ps) | no |
+| Clock slew at TT, port skew | 60 ps, 5% | 34.0 ps, 72.8 ps skew at port registers | yes |
+| User interval (bench `workload`) | <= 5,500 cycles | 4,812 | yes |
+| Report latency (all bench runs) | <= 3,400 cycles | 2,785 | yes |
+| Placed cells | about 50,000 | 43,735 (36,345 logic cells) | |
+| Utilization (routed, cells, taps, macros over core) | 56% | 56.2% | yes |
+| Outline | 1.6:1 | 226.0 x 141.0 um (1.603) | yes |
+| Edges, layers | stream west, report and ring east, clock and scan south; signals M1 to M7 | as specified (`check-final`) | yes |
+| SLVT share | <= 25% of cells | 12.9% (`check-final`) | yes |
+| Scan | 16 chains within 10 flops | 16 of 335 to 336, shifted in simulation (`scan-sim`) | yes |
+| Bit slices on site after routing | >= 95% | 99.0% of 2,283 (`check-final`) | yes |
+| Static IR drop | <= 3% per rail | 0.52% | yes |
+| DRC, LVS, routing | clean | no marker beyond the stock blocks', LVS clean, no router marker | yes |
+| Coverage, mutants | 90% lines and branches | 100% and 100%; mutants 28/30, 16/20 | yes |
+| Power (workload) | | 56.7 mW, 44.0 mW of it in the SRAMs (estimate: typical-only SRAM view) | |
+
+The runs are recorded in [runs/](runs/runs.rst). What failed stands in
+`signoff/pending` with its figure and cause. Our own clock check also
+misses the plan's budgets: clk skew 137 ps against 60, and SRAM clocks that
+come after their input registers rather than 30 to 40 ps ahead.
+
+## Own checks
+
+`signoff` judges function, timing, layout and the decks. These scripts cover
+what it does not measure, and each has a negative test that is seen to fail.
+
+| Check | Script | Make target |
+|---|---|---|
+| Utilization, outline, pin sides, SLVT share, chains and balance, routing layers, bit slices on the final database | `flow/check_final.tcl` | `check-final` (negatives: `check-negative`) |
+| Clock insertion delay and skew at both corners, SRAM clock arrival | `flow/check_clocks.tcl` | `check-clocks` |
+| Hold at the SRAM inputs after the tree (FF) | `flow/report_sram_hold.tcl` | `sram-hold` |
+| Scan shift through all 16 chains of the final netlist | `tb/scan/run_scan.sh` | `scan-sim`, `scan-sim-negative` |
+| Four-state RTL run, no control output unknown after reset | `tb/xprop/run_xprop.sh` | `xprop`, `xprop-negative` |
+| Floorplan and scan targets on the placed database (CI) | `flow/check_floorplan.tcl` | `check-floorplan` |
+
+The block is flat, so there is no flat-timing script across a hierarchy:
+`signoff`'s own timing is already flat.
 
 ## Layout of the repository
 
@@ -41,8 +72,8 @@ or not yet measured is listed in `signoff/pending`, with its figure.
 | `doc/` | Plan, interface, unit interfaces, design review, integration notes |
 | `rtl/` | The Verilog, one module per file |
 | `model/` | Python reference model of the function |
-| `tests/` | Case generator and the generated cases with expected reports |
-| `tb/` | Self-checking SystemVerilog testbench |
+| `tests/` | Case generator and generated cases, negative tests of our checks |
+| `tb/` | Self-checking SystemVerilog testbench, scan and four-state simulations |
 | `flow/` | Constraints by mode, ORFS settings, our own stage scripts |
 | `signoff/` | Sign-off configuration and the specification's limits |
 | `runs/` | Run table, run records, report excerpts, layout pictures |
@@ -51,7 +82,7 @@ or not yet measured is listed in `signoff/pending`, with its figure.
 
 The project needs the machine's sign-off command `signoff` (1.6), OpenROAD,
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys,
-Verilator, Icarus Verilog and Python 3. Only `SIGNOFF PASS` from `signoff`
+Verilator, Icarus Verilog, KLayout (for the GDS stream) and Python 3. Only `SIGNOFF PASS` from `signoff`
 counts as signed off.
 
 ## Use
@@ -61,6 +92,13 @@ make test          # the CI checks: model self-test, case reproducibility, bench
                    # flow to detailed placement, floorplan check, early sign-off, logic checks of the placed database
 make place         # synthesis and our stages through detailed placement
 make early         # signoff --early on the placed database
+make gds           # the whole flow to build/flow/srsa_final.gds
+make signoff       # from a clean checkout: flow to the GDS, signoff, own checks;
+                   # build/summary/summary.txt lists each step with its time
 ```
+
+`BUILD=folder` puts the flow's databases elsewhere, and
+`signoff run signoff/srsa.toml -D flow=folder` judges them. Runs are pinned
+to 8 threads, so they repeat exactly.
 
 The test command run by CI is `make test`.
