@@ -64,7 +64,7 @@ column says what has been run on the current design.
        counted in the cell budget.
      - FF hold report on ``wd_in``, ``addr_in``, ``we_in``, ``ce_in``
        after the clock tree, then sign-off hold at FF.
-     - SRAM clocks on the register tree, but 48 to 86 ps after their input
+     - SRAM clocks on the register tree, but 18 to 67 ps after their input
        registers at SS, not ahead (r06). Hold at the SRAM inputs closes with
        28 delay cells (``make sram-hold``); sign-off hold at FF misses by
        5.4 ps on two SI pins, none at an SRAM

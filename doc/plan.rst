@@ -245,7 +245,7 @@ the pins nearest 35 ps ahead of the mean register arrival, so that the
 macro samples its inputs early and gets the 50 ps of hold that it needs (see
 Budgets) without a buffer chain on each of its 1,104 input pins. Near the
 channel tops only the tree's last level is within reach, and in r06 the
-SRAM clocks came 48 to 86 ps after their input registers at SS. Hold at the
+SRAM clocks came 18 to 67 ps after their input registers at SS. Hold at the
 SRAM inputs still closed with 28 delay cells, and the target stays open.
 
 ``ring_clk`` enters at the south edge below the east strip and passes

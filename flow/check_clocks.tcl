@@ -31,11 +31,11 @@ if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)]} {
     read_spef -corner slow $::env(SPEF_SLOW)
     read_spef -corner fast $::env(SPEF_FAST)
     set parasitics "SPEF $::env(SPEF_SLOW) and $::env(SPEF_FAST)"
-} elseif {[file exists $signoff_spef/slow.spef] && [file exists $signoff_spef/fast.spef]
-          && [file mtime $signoff_spef/slow.spef] >= [file mtime $input]
-          && [file mtime $signoff_spef/fast.spef] >= [file mtime $input]} {
-    read_spef -corner slow $signoff_spef/slow.spef
-    read_spef -corner fast $signoff_spef/fast.spef
+} elseif {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]
+          && [file mtime $signoff_spef/SS.spef] >= [file mtime $input]
+          && [file mtime $signoff_spef/FF.spef] >= [file mtime $input]} {
+    read_spef -corner slow $signoff_spef/SS.spef
+    read_spef -corner fast $signoff_spef/FF.spef
     set parasitics "sign-off SPEF in $signoff_spef"
 } elseif {![catch {grt::have_routes} routed] && $routed} {
     estimate_parasitics -global_routing

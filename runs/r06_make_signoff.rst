@@ -82,7 +82,10 @@ failed.
        estimates with the platform's clock wire values, because it looks for
        sign-off's parasitics under names that sign-off does not write, so
        its figures are higher than sign-off's (latency 323.9 ps, skew
-       125.5 ps, clock slew 34.0 ps at TT).
+       125.5 ps, clock slew 34.0 ps at TT). With the file names corrected
+       (commit after this run) it was run again on the same database and
+       sign-off's SPEF: skew 133.9 ps, mean arrival 347.2 ps at SS, SRAM
+       clocks 18.5 to 67.1 ps after their input registers, still a fail.
    * - ``sram-hold``
      - ran (figures below)
    * - ``scan-sim``

@@ -45,8 +45,8 @@ row names one of our scripts.
 
 The runs are recorded in [runs/](runs/runs.rst). What failed stands in
 `signoff/pending` with its figure and cause. Our own clock check also
-misses the plan's budgets: clk skew 137 ps against 60, and SRAM clocks that
-come after their input registers rather than 30 to 40 ps ahead.
+misses the plan's budgets: clk skew 134 ps against 60, and SRAM clocks that
+come 18 to 67 ps after their input registers rather than 30 to 40 ps ahead.
 
 ## Own checks
 
