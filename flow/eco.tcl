@@ -80,10 +80,29 @@ if {$setup < 0 || $hold < 0} {
     global_route -end_incremental
     global_connect
 
+    # The router can stop on a pin with no access point, on a net that the
+    # ECO did not touch (DRT-1231, seen in r06). That net's wires go too and
+    # the route is run again.
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-    detailed_route \
-        -output_drc $build_dir/report/eco_drc.rpt \
-        -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $build_dir/report/eco_drc.rpt -verbose 1} message]
+        set routing_log [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $routing_log -> pin_name]} {
+            utl::error FLW 143 "ECO routing failed: $message"
+        }
+        regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 145 "no instance $inst_name for the pin without access"
+        }
+        set net [[$inst findITerm $term_name] getNet]
+        utl::warn FLW 144 "no access point on $pin_name, net [$net getName] routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
 
     write_db $build_dir/16_eco.odb
     extract 16_eco

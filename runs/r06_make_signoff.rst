@@ -14,8 +14,12 @@ them, but its detailed route stopped after 18 minutes::
     Error: eco.tcl, 94 DRT-1231
 
 That pin is on a net that the ECO had not touched. This is the trap that the
-closing notes describe, and their remedy (destroy those nets' wires too and
-route again) is not in ``flow/eco.tcl`` yet. ``make signoff`` went on to the
+closing notes describe. After this run ``flow/eco.tcl`` catches the error,
+destroys the wires of the pin's net and routes again. Run on this run's
+routed database, it reached the same error after 20 minutes, printed
+``no access point on u_pairtest.scaled_sum\[12\]$_DFF_P_/SI, net _04843_
+routed again`` and started the second route, whose end was not seen before
+this record was written. ``make signoff`` went on to the
 sign-off step, which began the ECO again, and we stopped it there. To finish
 the run in this session the routed database was taken as the ECO's output
 unchanged (``cp 15_routed.odb 16_eco.odb``), and the rest ran from the same
