@@ -194,8 +194,10 @@ sram-hold: $(BUILD)/12_cts.odb
 .PHONY: signoff sign-off-run
 SUMMARY := $(ROOT)/build/summary
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 sign-off-run: $(BUILD)/srsa_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 OWN_STEPS := final-report check-final check-clocks sram-hold check-negative scan-sim scan-sim-negative \
 	xprop xprop-negative

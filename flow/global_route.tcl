@@ -22,12 +22,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on routed estimates
+# Hold keeps 15 ps: two scan links at 5.3 ps here read -5.4 ps on the
+# extracted routes of run r06.
 # Cells that change are placed again and their nets rerouted in the same
 # session, so the guides stay whole.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $build_dir/report/congestion_repair.rpt

@@ -31,4 +31,10 @@ if {$timing} {
     if {$sdc_status || [regexp {(WARNING|ERROR|Warning|Error)} $sdc_messages]} {
         utl::error FLW 1 "$sdc_file does not read cleanly: $sdc_error"
     }
+
+    # A fanout limit for the flow's design repair only (sign-off reads the
+    # SDC, not this). Without it one placement buffer drove 134 select pins
+    # of the SRAM read mux, and the routed net reached 441 ps of slew at SS
+    # against the kit's 320 (run r06).
+    set_max_fanout $max_fanout [current_design]
 }

@@ -51,6 +51,7 @@ set max_routing_layer M7
 
 # placement
 set place_density 0.60
+set max_fanout 48
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
