@@ -137,6 +137,34 @@ $(BUILD)/report/final_summary.txt: $(BUILD)/17_final.odb $(call src,$(FLOW)/repo
 	$(call stage,report_final,18_report)
 
 # ---------------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by
+# mode, and the slice placement script
+# ---------------------------------------------------------------------------
+
+.PHONY: views
+VIEWS := $(BUILD)/views
+
+views: $(VIEWS)/srsa_ss.lib $(VIEWS)/srsa_ff.lib $(VIEWS)/srsa_func.sdc $(VIEWS)/srsa_shift.sdc $(BUILD)/srsa_final.gds
+	cp $(BUILD)/srsa_final.gds $(VIEWS)/srsa.gds
+	cp $(BUILD)/srsa_final.v $(VIEWS)/srsa.v
+	cp $(BUILD)/17_final.spef $(VIEWS)/srsa.spef
+	cp $(FLOW)/slice_place.tcl $(VIEWS)/slice_place.tcl
+	ls -l $(VIEWS)
+
+# one session a view, since the timing model must see one corner only
+VIEW_INPUTS := $(BUILD)/report/final_summary.txt $(call src,$(FLOW)/views.tcl) $(TIMED) $(call src,$(FLOW)/srsa_shift.sdc)
+define view
+	mkdir -p $(VIEWS) $(BUILD)/log
+	VIEW=$(1) $(OPENROAD) -log $(BUILD)/log/19_views_$(1).log $(FLOW)/views.tcl
+endef
+
+$(VIEWS)/srsa_%.lib: $(VIEW_INPUTS)
+	$(call view,$*)
+
+$(VIEWS)/srsa_%.sdc: $(VIEW_INPUTS)
+	$(call view,$*)
+
+# ---------------------------------------------------------------------------
 # Flow checks
 # ---------------------------------------------------------------------------
 
@@ -199,7 +227,7 @@ SIGNOFF_FLAGS ?=
 sign-off-run: $(BUILD)/srsa_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
-OWN_STEPS := final-report check-final check-clocks sram-hold check-negative scan-sim scan-sim-negative \
+OWN_STEPS := final-report views check-final check-clocks sram-hold check-negative scan-sim scan-sim-negative \
 	xprop xprop-negative
 
 signoff:

@@ -8,27 +8,42 @@ to a copy.
 Hand-off views
 --------------
 
+``make views`` writes every view from the final database into
+``build/flow/views/``.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
-     - Status
-   * - GDS, LEF
-     - ``make`` (flow stages to GDS)
-     - not built yet (the flow ends at detailed placement)
-   * - Netlist, SPEF
-     - ``make``
-     - not built yet
+     - File
+     - Notes
+   * - GDS
+     - ``srsa.gds``
+     - SRAMs as empty cells, to be replaced by their own layout
+   * - LEF
+     - ``srsa.lef``
+     - abstract with occupied layers bloated to obstructions
+   * - Netlist
+     - ``srsa.v``
+     - without taps, fill and decap
+   * - SPEF
+     - ``srsa.spef``
+     - OpenRCX on the final database
    * - Liberty at SS and FF
-     - ``make``, one session for each corner
-     - not built yet
+     - ``srsa_ss.lib``, ``srsa_ff.lib``
+     - timing models of the functional mode, each written in a session
+       that reads one corner, and without the block's input driving cell
    * - SDC by mode
-     - ``flow/srsa_func.sdc``, ``flow/srsa_shift.sdc``
-     - written
+     - ``srsa_func.sdc``, ``srsa_shift.sdc``
+     - the block's constraints with the port budgets resolved to numbers
    * - Slice placement script
-     - ``flow/slice_place.tcl``
-     - written
+     - ``slice_place.tcl``
+     - a copy of the flow's script
+
+A timing model written with both corners loaded takes the slow
+clock-to-output into the fast view as well, which would hide hold misses at
+the top. The block's SDC drives every input through a ``BUFx4``; the top
+drives the ports with its own cells, so the models leave that driver out.
 
 Clocks and resets
 -----------------
