@@ -237,6 +237,7 @@ signoff:
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step > $(SUMMARY)/$$step.log 2>&1; then result=done; else result=FAILED; status=1; fi; \
 		line="$$(printf '%-18s %-7s %6d s' $$step $$result $$(( $$(date +%s) - start )))"; \
+		if [ $$step = gds ]; then line="$$line  $$(cat $(BUILD)/report/eco_status.txt 2>/dev/null || echo 'no ECO status')"; fi; \
 		if [ $$step = sign-off-run ]; then line="$$line  $$(grep -E '^SIGNOFF ' $(SUMMARY)/$$step.log | tail -n 1)"; fi; \
 		echo "$$line" | tee -a $(SUMMARY)/summary.txt; \
 	done; \

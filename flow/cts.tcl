@@ -21,6 +21,107 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# clock gates split by location
+# A gate whose registers spread along the band reached the far ones through
+# a string of long-wire buffers, up to 60 ps after the rest of the tree
+# (r06). Such a gate gets a copy for each group of its registers, placed
+# among them, with the same clock, enable and test enable.
+proc split_groups {points parts} {
+    set points [lsort -real -index 1 $points]
+    set centres {}
+    for {set part 0} {$part < $parts} {incr part} {
+        set point [lindex $points [expr {int(($part + 0.5) * [llength $points] / $parts)}]]
+        lappend centres [lrange $point 1 2]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set groups [lrepeat $parts {}]
+        foreach point $points {
+            lassign $point item x y
+            set nearest 0
+            set best 1e18
+            for {set part 0} {$part < $parts} {incr part} {
+                lassign [lindex $centres $part] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $part
+                }
+            }
+            lset groups $nearest [concat [lindex $groups $nearest] [list $point]]
+        }
+        set centres [lmap group $groups {
+            if {![llength $group]} continue
+            set sx 0.0
+            set sy 0.0
+            foreach point $group {
+                set sx [expr {$sx + [lindex $point 1]}]
+                set sy [expr {$sy + [lindex $point 2]}]
+            }
+            list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        }]
+        set parts [llength $centres]
+    }
+    return [lmap group $groups {if {![llength $group]} continue; set group}]
+}
+
+set units [$block getDbUnitsPerMicron]
+set split_reach [expr {30 * $units}]
+set split_count 0
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set output [$gate findITerm GCLK]
+    set gated_net [$output getNet]
+    set points {}
+    foreach iterm [$gated_net getITerms] {
+        if {$iterm eq $output} continue
+        set box [[$iterm getInst] getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $points] < 16} continue
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set parts [expr {min(4, int(ceil(double($span) / (2 * $split_reach))))}]
+    if {$parts < 2} continue
+
+    set groups [split_groups $points $parts]
+    set part 0
+    foreach group [lrange $groups 1 end] {
+        incr part
+        set copy [odb::dbInst_create $block $master "[$gate getName]_part$part"]
+        set net [odb::dbNet_create $block "[$gated_net getName]_part$part"]
+        foreach term {CLK ENA SE} {
+            [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        set sx 0.0
+        set sy 0.0
+        foreach point $group {
+            lassign $point iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        $copy setLocation [expr {int($sx / [llength $group])}] [expr {int($sy / [llength $group])}]
+        $copy setPlacementStatus PLACED
+        incr split_count
+    }
+
+    # the original gate moves among its remaining registers
+    set sx 0.0
+    set sy 0.0
+    foreach point [lindex $groups 0] {
+        set sx [expr {$sx + [lindex $point 1]}]
+        set sy [expr {$sy + [lindex $point 2]}]
+    }
+    $gate setLocation [expr {int($sx / [llength [lindex $groups 0]])}] [expr {int($sy / [llength [lindex $groups 0]])}]
+    utl::info FLW 104 [format "%s split in %d over %.0f um" [$gate getName] [llength $groups] [expr {double($span) / $units}]]
+}
+utl::info FLW 105 "$split_count clock gate copies"
+detailed_placement
+
 # tree
 # The platform's clock wire estimate is the average of every layer. The
 # tree is routed on M5 and above, so we estimate with M5.
@@ -80,32 +181,34 @@ proc mean_arrival {clock} {
     return [expr {$total / $count}]
 }
 
-# Buffers of the clk tree ahead of every clock gate, within reach of a
-# point, with their arrival
-proc tree_drivers {x y reach low high aim} {
+# Buffers and delay buffers of the clk tree ahead of every clock gate,
+# within reach of a point, with their arrival; the count nearest the aim
+proc tree_drivers {x y reach low high aim {count 5}} {
     set found {}
     foreach buffer [[ord::get_db_block] getInsts] {
-        if {![regexp {^clkbuf_.*_clk(_regs)?$} [$buffer getName]]} continue
+        if {![regexp {^(clkbuf|delaybuf)_.*_clk(_regs)?$} [$buffer getName]]} continue
         lassign [$buffer getLocation] bx by
         if {abs($bx - $x) + abs($by - $y) > $reach} continue
         set time [arrival "[$buffer getName]/Y" max]
         if {$time eq "" || $time < $low || $time > $high} continue
-        lappend found [list [[$buffer findITerm Y] getNet] $time]
+        lappend found [list [[$buffer findITerm Y] getNet] $time $buffer [expr {abs($time - $aim)}]]
     }
 
-    # Trials are slow, so only the five nearest the aim are tried.
-    set ranked [lsort -real -index 2 [lmap entry $found {list {*}$entry [expr {abs([lindex $entry 1] - $aim)}]}]]
-    return [lrange $ranked 0 4]
+    # Trials are slow, so only those nearest the aim are tried.
+    return [lrange [lsort -real -index 3 $found] 0 [expr {$count - 1}]]
 }
 
 # Hang a pin on the candidate net that brings its own arrival nearest the
-# target. Each candidate is tried, since the pin's load and wire count.
+# target. Each candidate is tried, since the pin's load and wire count. The
+# wires of a net changed by odb get no parasitics until they are estimated
+# again, and the r06 trials without that came out 60 to 90 ps early.
 proc hang {iterm pin_name candidates target} {
     set best ""
     set best_error 1e9
     foreach candidate $candidates {
         set net [lindex $candidate 0]
         $iterm connect $net
+        estimate_parasitics -placement
         set time [arrival $pin_name max]
         $iterm disconnect
         if {$time eq ""} continue
@@ -124,19 +227,41 @@ proc hang {iterm pin_name candidates target} {
 }
 
 set clk_mean [mean_arrival clk]
-set target [expr {$clk_mean - 35}]
 
-# SRAM clocks on the register tree, 35 ps ahead of the registers
+# SRAM clocks on the register tree, 35 ps ahead of their input registers
 # The SRAM clock pins face each other in pairs at the top of the channels,
-# far above the tree's upper levels. Each pair gets a buffer of its own
-# between the two pins, fed from the tree net that brings the pins nearest
-# the target.
-set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# far above the tree's upper levels. Each pair gets a buffer between its two
+# pins, and a BUFx12 beside a tree buffer drives the long wire up to it, so
+# that the tree net carries only one more input pin. The feed is tried on
+# tree nets near the aim and hung where the pins come nearest the target.
+# The target keeps 15 ps more lead for the routed wires, which come out
+# longer than the placement estimate.
+source $flow_dir/sram_inputs.tcl
+set sram_lead 35
+set routing_allowance 15
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set feed_steps {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set reach [expr {150 * [$block getDbUnitsPerMicron]}]
 set names [lsort -dictionary [dict keys $srams]]
 foreach {even odd} $names {
     regexp {bank\\?\[(\d+)\\?\]} $even -> bank
     set pair [expr {$bank / 2}]
+
+    # target from the pair's input registers
+    set total 0.0
+    set count 0
+    foreach register [lsort -unique [concat [input_registers [$block findInst $even]] [input_registers [$block findInst $odd]]]] {
+        set late [arrival "$register/CLK" max]
+        if {$late eq ""} continue
+        set total [expr {$total + $late}]
+        incr count
+    }
+    if {!$count} {
+        utl::error FLW 106 "no clocked input register found for $even and $odd"
+    }
+    set target [expr {$total / $count - $sram_lead - $routing_allowance}]
+
     set pins [list [[$block findInst $even] findITerm $sram_clock_pin] [[$block findInst $odd] findITerm $sram_clock_pin]]
     set x 0
     set y 0
@@ -154,7 +279,91 @@ foreach {even odd} $names {
     foreach pin $pins {
         $pin connect $net
     }
-    hang [$buffer findITerm A] "$even/$sram_clock_pin" [tree_drivers $x $y $reach [expr {$target - 150}] $target [expr {$target - 30}]] $target
+
+    set feed [odb::dbInst_create $block $feed_master sram_clock_feed_$pair]
+    set feed_net [odb::dbNet_create $block sram_clock_feed_$pair]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+    $feed setPlacementStatus PLACED
+
+    # Each trial moves the aim by its own error, so that the next tree net
+    # tried is one whose arrival makes up for it.
+    set candidates [tree_drivers $x $y $reach [expr {$target - 300}] $target $target 1000]
+    set aim [expr {$target - 80}]
+    set tried {}
+    set early_taps {}
+    set best ""
+    set best_error 1e9
+    for {set trial 0} {$trial < 6} {incr trial} {
+        set candidate ""
+        set distance 1e9
+        foreach entry $candidates {
+            if {[lindex $entry 2] in $tried} continue
+            if {abs([lindex $entry 1] - $aim) < $distance} {
+                set candidate $entry
+                set distance [expr {abs([lindex $entry 1] - $aim)}]
+            }
+        }
+        if {$candidate eq ""} break
+        lassign $candidate tree_net tap_time driver
+        lappend tried $driver
+        $feed setLocation {*}[$driver getLocation]
+        [$feed findITerm A] connect $tree_net
+        estimate_parasitics -placement
+        set time [arrival "$even/$sram_clock_pin" max]
+        [$feed findITerm A] disconnect
+        if {$time eq ""} continue
+        utl::info FLW 107 [format "SRAM pair %d trial on %s: tap %.1f ps, SRAM clock %.1f ps" $pair [$tree_net getName] $tap_time $time]
+        if {$time <= $target} {
+            lappend early_taps $candidate $time
+        }
+        set error [expr {abs($time - $target)}]
+        if {$error < $best_error} {
+            lassign [list $candidate $error $time] best best_error best_time
+        }
+        set aim [expr {$tap_time + $target - $time}]
+    }
+    if {$best eq ""} {
+        utl::error FLW 101 "no clock net of the tree serves SRAM pair $pair"
+    }
+
+    # The tree's levels are some 30 ps apart. Between them, a weaker feed on
+    # the latest tap that still comes early fills the step.
+    set best_master $feed_master
+    if {[info exists early]} {
+        unset early
+    }
+    foreach {candidate time} $early_taps {
+        if {![info exists early] || $time > [lindex $early 1]} {
+            set early [list $candidate $time]
+        }
+    }
+    if {[info exists early]} {
+        lassign [lindex $early 0] tree_net tap_time driver
+        $feed setLocation {*}[$driver getLocation]
+        [$feed findITerm A] connect $tree_net
+        foreach name $feed_steps {
+            set master [[ord::get_db] findMaster $name]
+            $feed swapMaster $master
+            estimate_parasitics -placement
+            set time [arrival "$even/$sram_clock_pin" max]
+            if {$time eq ""} continue
+            utl::info FLW 107 [format "SRAM pair %d trial on %s with %s: SRAM clock %.1f ps" $pair [$tree_net getName] $name $time]
+            set error [expr {abs($time - $target)}]
+            if {$error < $best_error} {
+                lassign [list [lindex $early 0] $error $time $master] best best_error best_time best_master
+            }
+        }
+        [$feed findITerm A] disconnect
+    }
+
+    lassign $best tree_net time driver
+    $feed swapMaster $best_master
+    $feed setLocation {*}[$driver getLocation]
+    [$feed findITerm A] connect $tree_net
+    utl::info FLW 102 [format "SRAM pair %d on %s through %s, arrival %.1f ps against %.1f" \
+        $pair [$tree_net getName] [$best_master getName] $best_time $target]
 }
 
 # Ring node's clock in test mode

@@ -1,8 +1,8 @@
 # ECO on the routed database
 # Extracted parasitics show what routing left. Where setup or hold misses,
-# the cells are repaired, the nets they touch are routed again, and the
-# rest of the wiring stays. With nothing to repair the database passes on
-# unchanged.
+# the cells are repaired in place, the global routes follow, and the
+# detailed route runs again from them. With nothing to repair the database
+# passes on unchanged.
 source [file dirname [info script]]/settings.tcl
 set input $build_dir/15_routed.odb
 set timing 1
@@ -37,7 +37,12 @@ if {$setup < 0 || $hold < 0} {
     }
 
     # The repair estimates new wires from the global routes, while the
-    # extracted parasitics stay on the nets that it does not touch.
+    # extracted parasitics stay on the nets that it does not touch. The
+    # layers are those of the first route. Left at their defaults, the
+    # incremental route put clock nets on M2, and the detailed route that
+    # followed ended with 365 spacing violations to the rails.
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -repair_tns 100
     repair_timing -hold -hold_margin 2 -setup_margin 0 -max_buffer_percent 2
@@ -71,19 +76,24 @@ if {$setup < 0 || $hold < 0} {
             }
         }
     }
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
+    utl::info FLW 141 "[dict size $touched] nets with new guides"
+    global_route -end_incremental
+    global_connect
+
+    # Routed again from the guides
+    # On the r06 database, rerouting only the touched nets ended after 64
+    # iterations with 365 spacing violations between clock nets and the
+    # rails, where the first route had none. Every signal wire is removed,
+    # so the route starts as the first one did.
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::info FLW 141 "[dict size $touched] nets routed again"
-    global_route -end_incremental
-    global_connect
 
     # The router can stop on a pin with no access point, on a net that the
     # ECO did not touch (DRT-1231, seen in r06). That net's wires go too and
     # the route is run again.
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $build_dir/report/eco_drc.rpt -verbose 1} message]
@@ -104,10 +114,27 @@ if {$setup < 0 || $hold < 0} {
         }
     }
 
-    write_db $build_dir/16_eco.odb
-    extract 16_eco
-    utl::info FLW 142 [format "after the ECO: setup %.1f ps, hold %.1f ps" \
-        [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+    # A route with violations left is not used. The routed database goes on
+    # unrepaired, and the stage says so in its log and its status file.
+    set drc_file [open $build_dir/report/eco_drc.rpt]
+    set violations [regexp -all {violation type:} [read $drc_file]]
+    close $drc_file
+    if {$violations} {
+        utl::warn FLW 146 "ECO route left $violations violations, the routed database goes on unrepaired"
+        file copy -force $build_dir/15_routed.odb $build_dir/16_eco.odb
+        set outcome "dropped, its detailed route left $violations violations (report/eco_drc.rpt)"
+    } else {
+        write_db $build_dir/16_eco.odb
+        extract 16_eco
+        set outcome [format "applied, then setup %.1f ps, hold %.1f ps" \
+            [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+        utl::info FLW 142 "after the ECO: $outcome"
+    }
 } else {
     file copy -force $build_dir/15_routed.odb $build_dir/16_eco.odb
+    set outcome "not needed"
 }
+
+set status [open $build_dir/report/eco_status.txt w]
+puts $status [format "routed: setup %.1f ps, hold %.1f ps; ECO %s" [expr {1e12 * $setup}] [expr {1e12 * $hold}] $outcome]
+close $status
