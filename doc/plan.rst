@@ -232,21 +232,41 @@ Clock trees
 
 The ``clk`` tree is built by the tree builder from a root buffer by the
 south pin, with LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers and clusters of
-up to 20 sinks within 40 um. Its wires are estimated on M5, because the
+up to 12 sinks within 25 um. Its wires are estimated on M5, because the
 platform's clock wire estimate (51 ohm/um) is an average over the lower
 layers and M5 has 19. The 55 clock gates hang on the upper levels, and every
 gated bank has a branch of its own below its gate.
 
+Before the tree is built, a clock gate whose registers spread over more
+than 60 um gets a copy for each group of them, up to four in all, found by
+k-means on the register positions. Each copy takes the same clock, enable
+and test enable and is placed among its own registers. Twelve gates are
+split this way, the power accumulator's and the sorter's among them, whose
+slices run along the band. In r06 their far registers were reached through
+strings of long-wire buffers and came up to 100 ps after the near ones.
+
 The builder would put the SRAMs on a macro tree of their own, balanced apart
 from the registers. We take their clock pins off the net before the tree is
-built. After it, each pair of SRAMs gets a ``BUFx4`` between its two clock
-pins at the top of the pin channel, fed from the ungated tree net that brings
-the pins nearest 35 ps ahead of the mean register arrival, so that the
-macro samples its inputs early and gets the 50 ps of hold that it needs (see
-Budgets) without a buffer chain on each of its 1,104 input pins. Near the
-channel tops only the tree's last level is within reach, and in r06 the
-SRAM clocks came 18 to 67 ps after their input registers at SS. Hold at the
-SRAM inputs still closed with 28 delay cells, and the target stays open.
+built. After it, each pair of SRAMs gets a ``BUFx12`` between its two clock
+pins at the top of the pin channel, and a feed buffer beside a buffer of the
+ungated tree drives the long wire up to it, so that the tree net carries only
+one more input pin. The target is 50 ps ahead of the mean arrival at the
+pair's own input registers at SS: the 30 to 40 ps lead of the architecture
+plus 15 ps for the routed wires, which come out longer than the placement
+estimate. The macro then samples its inputs early and gets the 50 ps of
+hold that it needs (see Budgets) without a buffer chain on each of its 1,104
+input pins. The tap is found by trial. Each trial connects the feed, estimates
+the wires again and times the SRAM pin, and the next tree net tried is the
+one whose arrival makes up for the error. The tree's levels are about 30 ps
+apart, so a weaker feed (``BUFx10`` down to ``BUFx4``) on the latest tap that
+still comes early fills the step.
+
+In r06 the pair buffer was a ``BUFx4``. It drove 53 fF at 174 ps of slew, and
+the trials timed the new nets without their wires, so the SRAM clocks came
+18 to 67 ps after their input registers and the tree stage needed about
+1,800 hold buffers in a later run. With the present scheme the tree stage
+measured leads of +25 to +46 ps at SS for three pairs and -3 ps for the
+fourth, with 896 hold buffers (placement estimate, same placed database).
 
 ``ring_clk`` enters at the south edge below the east strip and passes
 ``srsa_clock_mux`` into a short tree of its own. In test mode the mux takes
@@ -287,6 +307,10 @@ Budgets
    * - SRAM input hold
      - 50 ps macro hold plus 8 ps uncertainty at FF, met by the early macro
        clock, with the remaining hold buffers counted in the cell budget
+   * - ``clk`` skew
+     - At most 60 ps over the registers at SS (about 6% of the period),
+       so that hold repair between neighbouring banks stays within the cell
+       budget; measured by ``check-clocks``
    * - Input stream
      - 376 ps outside, so every input goes straight to a flop by the west
        pins, and ``s_axis_tready`` comes from a flop
