@@ -281,7 +281,7 @@ foreach {even odd} $names {
     }
 
     set feed [odb::dbInst_create $block $feed_master sram_clock_feed_$pair]
-    set feed_net [odb::dbNet_create $block sram_clock_feed_$pair]
+    set feed_net [odb::dbNet_create $block sram_clock_fed_$pair]
     $feed_net setSigType CLOCK
     [$feed findITerm Y] connect $feed_net
     [$buffer findITerm A] connect $feed_net

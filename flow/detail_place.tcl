@@ -25,8 +25,14 @@ foreach port {scan_en test_mode} {
     insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# test_mode is held by case analysis in both modes, and the repair passes
+# over a constant net. Its wire to the clock mux and the chain links still
+# reached 406 ps of slew at sign-off (r07), so it is repaired with the case
+# lifted.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports test_mode]
 repair_tie_fanout -separation 0.5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 0.5 [lindex $tie_high 0]/[lindex $tie_high 1]
 

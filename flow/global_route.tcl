@@ -35,13 +35,14 @@ global_route -end_incremental \
     -congestion_report_file $build_dir/report/congestion_repair.rpt
 
 # Hold buffers and their legalization cost setup again (27 ps in the second
-# pass), so setup gets a second round on the new routes. Delay cells with
+# pass), so setup gets a second round on the new routes, with 15 ps kept
+# for detailed routing (5.1 ps here came out 0.6 ps routed in r07). Delay cells with
 # long wires came out over the kit's 320 ps slew once routed, so the
 # design repair keeps a margin.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $build_dir/report/congestion_repair.rpt

@@ -20,8 +20,9 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 20 -cap_margin 20
 
 # The reset pins reach the first synchronizer stages straight from their
-# port buffers. In shift they are timed on clk with no exception, and
-# routed they missed hold by 6 ps, so each gets a delay cell.
+# port buffers. In shift they are timed on clk with no exception. Routed,
+# they missed hold by 6 ps with no delay cell (r05) and by 3 ps behind an
+# HB2 (r07), so each gets an HB4. Setup in shift has the whole period.
 set block [ord::get_db_block]
 foreach port {rst_n ring_rst_n} {
     set loads [[[$block findBTerm $port] getNet] getITerms]
@@ -30,7 +31,7 @@ foreach port {rst_n ring_rst_n} {
         utl::error FLW 111 "$port has no port buffer of its own"
     }
     set buffered [[$port_buffer findITerm Y] getNet]
-    insert_buffer -net [$buffered getName] -buffer_cell HB2xp67_ASAP7_75t_R \
+    insert_buffer -net [$buffered getName] -buffer_cell HB4xp67_ASAP7_75t_R \
         -buffer_name ${port}_delay -net_name ${port}_delayed
 }
 

@@ -93,9 +93,15 @@ make test          # the CI checks: model self-test, case reproducibility, bench
 make place         # synthesis and our stages through detailed placement
 make early         # signoff --early on the placed database
 make gds           # the whole flow to build/flow/srsa_final.gds
-make signoff       # from a clean checkout: flow to the GDS, signoff, own checks;
+make views         # hand-off views in build/flow/views: GDS, LEF, Liberty at SS and FF,
+                   # netlist, SPEF, SDC by mode, slice placement script
+make signoff       # from a clean checkout: flow to the GDS, signoff, views, own checks;
                    # build/summary/summary.txt lists each step with its time
+make signoff SIGNOFF_FLAGS=--record   # the same, and renews runs/signoff.csv
 ```
+
+The views and their use at the top level are described in the integration
+notes (Hand-off views).
 
 `BUILD=folder` puts the flow's databases elsewhere, and
 `signoff run signoff/srsa.toml -D flow=folder` judges them. Runs are pinned
