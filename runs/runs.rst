@@ -81,3 +81,13 @@ not reached, so the figure does not exist yet.
      - 0 beyond stock (69 windows)
      - 6,098
      - r06_make_signoff.rst
+   * - r07
+     - bfe74b4
+     - ``make signoff`` through to the own steps in one command (FAIL)
+     - +0.6
+     - 0
+     - -3.3 (shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,101
+     - r07_make_signoff.rst

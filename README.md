@@ -10,9 +10,11 @@ configured over the radio unit's register ring.
 
 ![Routed layout, run r06](runs/r06_final.png)
 
-The block is **not signed off**. `make signoff` from a clean checkout (run
-r06) builds it to the GDS and runs `signoff` in both modes at every corner,
-and our own scripts. Every check that failed there is listed in
+The block is **not signed off**. `make signoff` from a clean checkout builds
+it to the GDS and runs `signoff` in both modes at every corner, the hand-off
+views and our own scripts. Its last run, r07, ran through as one command but
+failed sign-off mainly on one naming error in the SRAM clock feed, fixed
+since (see its record). The table below is still from r06. Every check that failed there is listed in
 `signoff/pending` with its figure and cause. The RTL is frozen (see the
 plan, RTL freeze and outline).
 
