@@ -34,5 +34,5 @@ close $summary
 
 # picture without the power grid, drawn off screen
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution 0.3 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $report_dir/final.png

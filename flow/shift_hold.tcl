@@ -35,6 +35,20 @@ foreach port {rst_n ring_rst_n} {
         -buffer_name ${port}_delay -net_name ${port}_delayed
 }
 
+# Held for the later stages, which repair the functional mode only. There
+# the reset pins have no hold check, and in r08 a slew repair swapped the
+# HB4 for a BUFx2, so the shift hold miss came back (-6.0 ps).
+set held 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(ring_)?rst_n_delay} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+if {$held != 2} {
+    utl::error FLW 112 "$held reset delay cells found, 2 expected"
+}
+
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
 detailed_placement
 global_connect
