@@ -267,6 +267,11 @@ the trials timed the new nets without their wires, so the SRAM clocks came
 1,800 hold buffers in a later run. With the present scheme the tree stage
 measured leads of +25 to +46 ps at SS for three pairs and -3 ps for the
 fourth, with 896 hold buffers (placement estimate, same placed database).
+Routed, in r08, the leads were 63 to 91 ps at SS and 31 to 49 ps at FF on
+sign-off's parasitics. The feed wires came out faster than estimated, and
+they are a larger share of the SRAM clock path at FF than at SS, so the SS
+leads stay above the 60 ps that our check allows. No SRAM input needed a
+hold cell.
 
 ``ring_clk`` enters at the south edge below the east strip and passes
 ``srsa_clock_mux`` into a short tree of its own. In test mode the mux takes

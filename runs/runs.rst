@@ -91,3 +91,13 @@ not reached, so the figure does not exist yet.
      - 0 beyond stock
      - 6,101
      - r07_make_signoff.rst
+   * - r08
+     - b375f68
+     - ``make signoff`` in one command, one shift hold miss (FAIL)
+     - +31.1
+     - 0
+     - -6.0 (shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,105
+     - r08_make_signoff.rst

@@ -8,47 +8,47 @@ that can serve the user together. It is a flat ASAP7 block at 1.0625 GHz
 (941 ps) with eight `fakeram_256x128` SRAMs and about 44,000 placed cells,
 configured over the radio unit's register ring.
 
-![Routed layout, run r06](runs/r06_final.png)
+![Routed layout, run r08](runs/r08_final.png)
 
 The block is **not signed off**. `make signoff` from a clean checkout builds
 it to the GDS and runs `signoff` in both modes at every corner, the hand-off
-views and our own scripts. Its last run, r07, ran through as one command but
-failed sign-off mainly on one naming error in the SRAM clock feed, fixed
-since (see its record). The table below is still from r06. Every check that failed there is listed in
-`signoff/pending` with its figure and cause. The RTL is frozen (see the
-plan, RTL freeze and outline).
+views and our own scripts. In its last run, r08, one check missed: hold in
+scan shift at FF, by 6.0 ps on one reset synchronizer input. Its cause and
+fix are in the run's record, and every miss is listed in `signoff/pending`
+with its figure and cause. The RTL is frozen (see the plan, RTL freeze and
+outline).
 
 ## Targets and results
 
-Measured in run r06 (`make signoff` from a clean checkout at 423b052, see
-its record for the ECO stage that failed there), by `signoff` unless the
-row names one of our scripts.
+Measured in run r08 (`make signoff` from a clean checkout at b375f68), by
+`signoff` unless the row names one of our scripts.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +25.3 ps (func), +2,956 ps (shift at 10 ns) | yes |
-| Hold at SS and FF | slack >= 0 | +8.6 ps at SS, -5.4 ps at FF on 2 SI pins | no |
+| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +31.1 ps (func), +3,563 ps (shift at 10 ns) | yes |
+| Hold at SS and FF | slack >= 0 | func: +18.1 ps at SS, +3.4 ps at FF; shift: -6.0 ps at FF on 1 pin (`ring_rst_n`) | no |
 | Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed | yes |
-| Slew, capacitance | Liberty limits | 102 to 106 pins over 320 ps slew (worst 441 ps) | no |
-| Clock slew at TT, port skew | 60 ps, 5% | 34.0 ps, 72.8 ps skew at port registers | yes |
+| Slew, capacitance | Liberty limits | worst 274.5 ps (limit 320), 17.8 fF at SS (limit 23.0) | yes |
+| Clock slew at TT, port skew | 60 ps, 5% | 27.6 ps, 29.9 ps skew at port registers (limit 47.1) | yes |
 | User interval (bench `workload`) | <= 5,500 cycles | 4,812 | yes |
 | Report latency (all bench runs) | <= 3,400 cycles | 2,785 | yes |
-| Placed cells | about 50,000 | 43,735 (36,345 logic cells) | |
-| Utilization (routed, cells, taps, macros over core) | 56% | 56.2% | yes |
+| Placed cells | about 50,000 | 43,852 (`check-final`) | |
+| Utilization (routed, cells, taps, macros over core) | 56% | 56.2% (`check-final`) | yes |
 | Outline | 1.6:1 | 226.0 x 141.0 um (1.603) | yes |
 | Edges, layers | stream west, report and ring east, clock and scan south; signals M1 to M7 | as specified (`check-final`) | yes |
 | SLVT share | <= 25% of cells | 12.9% (`check-final`) | yes |
-| Scan | 16 chains within 10 flops | 16 of 335 to 336, shifted in simulation (`scan-sim`) | yes |
-| Bit slices on site after routing | >= 95% | 99.0% of 2,283 (`check-final`) | yes |
-| Static IR drop | <= 3% per rail | 0.52% | yes |
+| Scan | 16 chains within 10 flops | 16 of 335 to 336 (`check-final`), shifted in simulation (`scan-sim`) | yes |
+| Bit slices on site after routing | >= 95% | 99.7% of 2,283 (`check-final`) | yes |
+| Static IR drop | <= 3% per rail | 0.37% VDD, 0.41% VSS | yes |
 | DRC, LVS, routing | clean | no marker beyond the stock blocks', LVS clean, no router marker | yes |
 | Coverage, mutants | 90% lines and branches | 100% and 100%; mutants 28/30, 16/20 | yes |
-| Power (workload) | | 56.7 mW, 44.0 mW of it in the SRAMs (estimate: typical-only SRAM view) | |
+| Power (workload) | | 56.7 mW, 24.0 mW of it in the SRAMs (estimate: typical-only SRAM view) | |
 
 The runs are recorded in [runs/](runs/runs.rst). What failed stands in
 `signoff/pending` with its figure and cause. Our own clock check also
-misses the plan's budgets: clk skew 134 ps against 60, and SRAM clocks that
-come 18 to 67 ps after their input registers rather than 30 to 40 ps ahead.
+misses two of the plan's budgets in r08: clk skew is 107.7 ps at SS against
+60, and the SRAM clocks lead their input registers by 63 to 91 ps at SS
+(31 to 49 ps at FF) against a window of 0 to 60 ps at both corners.
 
 ## Own checks
 
