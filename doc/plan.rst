@@ -251,9 +251,8 @@ built. After it, each pair of SRAMs gets a ``BUFx12`` between its two clock
 pins at the top of the pin channel, and a feed buffer beside a buffer of the
 ungated tree drives the long wire up to it, so that the tree net carries only
 one more input pin. The target is 50 ps ahead of the mean arrival at the
-pair's own input registers at SS: the 30 to 40 ps lead of the architecture
-plus 15 ps for the routed wires, which come out longer than the placement
-estimate. The macro then samples its inputs early and gets the 50 ps of
+pair's own input registers at SS: a lead of 30 to 40 ps
+plus 15 ps kept for the routed wires. The macro then samples its inputs early and gets the 50 ps of
 hold that it needs (see Budgets) without a buffer chain on each of its 1,104
 input pins. The tap is found by trial. Each trial connects the feed, estimates
 the wires again and times the SRAM pin, and the next tree net tried is the

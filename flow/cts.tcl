@@ -234,8 +234,9 @@ set clk_mean [mean_arrival clk]
 # pins, and a BUFx12 beside a tree buffer drives the long wire up to it, so
 # that the tree net carries only one more input pin. The feed is tried on
 # tree nets near the aim and hung where the pins come nearest the target.
-# The target keeps 15 ps more lead for the routed wires, which come out
-# longer than the placement estimate.
+# The target keeps 15 ps more lead for the routed wires. In r08 they came
+# out faster than this estimate instead, and the leads at SS ended at 63 to
+# 91 ps.
 source $flow_dir/sram_inputs.tcl
 set sram_lead 35
 set routing_allowance 15
