@@ -318,6 +318,11 @@ hold-cells: $(BUILD)/17_final.odb
 		REPORT_DB=$(BUILD)/$$stage.odb $(OPENROAD) $(FLOW)/report_hold_cells.tcl || exit 1; \
 	done
 
+# Hold cells that the final timing no longer needs
+.PHONY: hold-surplus
+hold-surplus: $(BUILD)/17_final.odb
+	$(OPENROAD) $(FLOW)/report_hold_surplus.tcl
+
 # Hold at the SRAM inputs after the tree
 sram-hold: $(BUILD)/12_cts.odb
 	$(OPENROAD) $(FLOW)/report_sram_hold.tcl

@@ -64,10 +64,12 @@ column says what has been run on the current design.
        counted in the cell budget.
      - FF hold report on ``wd_in``, ``addr_in``, ``we_in``, ``ce_in``
        after the clock tree, then sign-off hold at FF.
-     - SRAM clocks on the register tree, but 18 to 67 ps after their input
-       registers at SS, not ahead (r06). Hold at the SRAM inputs closes with
-       28 delay cells (``make sram-hold``); sign-off hold at FF misses by
-       5.4 ps on two SI pins, none at an SRAM
+     - closed in r10: SRAM clocks on the register tree, leading their input
+       registers by 20.6 to 42.4 ps at SS and 8.9 to 21.4 ps at FF on
+       sign-off's parasitics (``make check-clocks``). After the tree the
+       SRAM inputs hold with 17.5 ps to spare at FF and no delay cell in
+       front of them (``make sram-hold``); sign-off hold at FF passes in
+       both modes (+5.6 ps)
    * - R5
      - medium
      - M6 and M8 both run horizontally, so short M7 straps where they met
@@ -76,8 +78,8 @@ column says what has been run on the current design.
        kit's cut pitches.
      - ``check_power_grid`` on VDD and VSS in the flow (CI), then sign-off
        grid and ir with 2.5 mW per SRAM.
-     - passes: sign-off grid, and ir at 1.02% static drop with 2.5 mW per
-       SRAM (r04)
+     - passes: sign-off grid, and ir at 0.43% (VDD) and 0.62% (VSS) static
+       drop with 2.5 mW per SRAM (r10)
    * - R6
      - medium
      - The sticky framing-error bit lived in the core, so a W1C came back
@@ -146,7 +148,9 @@ column says what has been run on the current design.
        free and carry none of the functional crossing exceptions, so data
        and scan paths are both held on the common clock.
      - Sign-off hold in mode ``shift`` at the fast corner.
-     - constraints written. Hold not run yet (no clock tree)
+     - closed in r10: sign-off hold in mode ``shift`` passes at SS and FF
+       (+5.6 ps at FF), with every stage after the shift stage timing and
+       repairing shift too (shift hold at FF 15.0 ps after global route)
    * - R12
      - medium
      - After software had cleared the framing error, a ring reset alone

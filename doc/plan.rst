@@ -220,7 +220,9 @@ the read data, the operands and the first lane's product trees and sums by
 channel 1, the second lane by channel 2, and the search's sums and running
 bests by channel 3. Every site snaps to the site grid. The registers are
 held firm through global placement and placed again, free to move, before
-detailed placement, which leaves most of them on their sites.
+detailed placement, which leaves most of them on their sites. On the final
+database of the signing run r10, 2,277 of the 2,283 slice registers (99.7%)
+stand within two rows and 2 um of their sites.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -280,6 +282,45 @@ and the trim from 401 to 443 ps to 427 to 451 ps (global route estimate).
 The pads cost insertion delay, about 40 ps on the mean, and OCV on the
 branches, which the hold repair pays for.
 
+The signing run r10 (commit b2ca101) built the tree this way. The tree
+stage took the 577 leaf groups from 307.5 to 402.0 ps to 387.4 to 408.3 ps
+at SS with 244 pad cells, and the trim took them from 401.1 to 441.6 ps to
+429.0 to 449.3 ps with 137 more and five on the SRAM feeds. On sign-off's parasitics our clock check
+reads the following arrivals at the clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS, earliest to latest
+     - SS skew
+     - FF, earliest to latest
+     - FF skew
+   * - ``clk`` registers (5,190)
+     - 379.9 to 427.1 ps
+     - 47.2 ps
+     - 219.0 to 245.8 ps
+     - 26.8 ps
+   * - ``clk`` gates (73 timed)
+     - 262.8 to 336.2 ps
+     - 73.4 ps
+     - 149.1 to 197.3 ps
+     - 48.2 ps
+   * - SRAM clock pins (8)
+     - 366.4 to 388.0 ps
+     - 21.7 ps
+     - 213.9 to 226.8 ps
+     - 13.0 ps
+   * - ``ring_clk`` registers (195)
+     - 209.6 to 258.5 ps
+     - 48.9 ps
+     - 116.6 to 143.1 ps
+     - 26.6 ps
+
+The gates' own spread is intended, since the pads sit above or below them
+as each subtree needs. The mean insertion delay at SS is 407.5 ps, 43% of
+the period.
+
 Before the tree is built, a clock gate whose registers spread over more
 than 60 um gets a copy for each group of them, up to four in all, found by
 k-means on the register positions. Each copy takes the same clock, enable
@@ -305,7 +346,9 @@ stage read 40 to 73 ps at global route and 63 to 91 ps at SS on sign-off's
 parasitics (31 to 49 ps at FF). The trim stage therefore pads each pair's
 buffer down to a lead of 15 ps on the routed estimate, which r08's
 difference of 6 to 23 ps between global route and sign-off turns into the
-planned 30 to 40 ps.
+planned 30 to 40 ps. In r10 the trim left leads of 17.7 to 31.5 ps at global
+route, and sign-off's parasitics gave 20.6 to 42.4 ps at SS and 8.9 to
+21.4 ps at FF, all inside the window of 0 to 60 ps.
 
 ``ring_clk`` enters at the south edge below the east strip and passes
 ``srsa_clock_mux`` into a short tree of its own. In test mode the mux takes

@@ -111,3 +111,33 @@ not reached, so the figure does not exist yet.
      - 0 beyond stock
      - 6,106
      - r09_make_signoff.rst
+   * - c1
+     - not committed (trial)
+     - global route from r08's placement, leaf balancing without the M5 clock wire setting
+     - -229 (global route estimate)
+     - not recorded
+     - 621 shift endpoints failing
+     - not recorded
+     - n/r
+     - not recorded
+     - r10_make_signoff.rst (Clock tree)
+   * - c2
+     - not committed (trial)
+     - global route from r08's placement with the trim stage, stopped in detailed routing
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/r
+     - not recorded
+     - r10_make_signoff.rst (Clock tree)
+   * - r10
+     - b2ca101, d7496db
+     - ``make signoff``, clock tree at its budgets; sign-off repeated at d7496db on the same build once the views were committed (PASS)
+     - +13.2
+     - 0
+     - +5.6 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,171
+     - r10_make_signoff.rst

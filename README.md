@@ -5,50 +5,57 @@ It takes the beamspace spectra of one user terminal's four transmit ports,
 keeps each port's four strongest beams, correlates every candidate pair across
 ports, and reports on a 64-bit AXI4-Stream the largest set of ports and beams
 that can serve the user together. It is a flat ASAP7 block at 1.0625 GHz
-(941 ps) with eight `fakeram_256x128` SRAMs and about 44,000 placed cells,
+(941 ps) with eight `fakeram_256x128` SRAMs and about 44,600 placed cells,
 configured over the radio unit's register ring.
 
-![Routed layout, run r08](runs/r08_final.png)
+![Routed layout, run r10](runs/r10_final.png)
 
-The block is **not signed off**. `make signoff` from a clean checkout builds
-it to the GDS and runs `signoff` in both modes at every corner, the hand-off
-views and our own scripts. In its last run, r08, one check missed: hold in
-scan shift at FF, by 6.0 ps on one reset synchronizer input. Its cause and
-fix are in the run's record, and every miss is listed in `signoff/pending`
-with its figure and cause. The RTL is frozen (see the plan, RTL freeze and
-outline).
+The block is **signed off**. `make signoff` from a clean checkout builds it
+to the GDS, writes the hand-off views and runs `signoff` in both modes at
+every corner, then our own scripts. Run r10 built the database at commit
+b2ca101. Its views were then committed, and `make signoff` at d7496db,
+which found every flow step current on the same build, gave
+`SIGNOFF PASS` (29 checks passed, none failed) with every own script and
+negative test passing. `signoff/pending` lists no open item.
 
 ## Targets and results
 
-Measured in run r08 (`make signoff` from a clean checkout at b375f68), by
-`signoff` unless the row names one of our scripts.
+Measured in run r10 by `signoff` unless the row names one of our scripts.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +31.1 ps (func), +3,563 ps (shift at 10 ns) | yes |
-| Hold at SS and FF | slack >= 0 | func: +18.1 ps at SS, +3.4 ps at FF; shift: -6.0 ps at FF on 1 pin (`ring_rst_n`) | no |
+| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +13.2 ps (func), +3,547 ps (shift at 10 ns) | yes |
+| Hold at SS, TT and FF | slack >= 0 | func and shift: +11.9 ps at SS, +10.7 ps at TT, +5.6 ps at FF | yes |
 | Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed | yes |
-| Slew, capacitance | Liberty limits | worst 274.5 ps (limit 320), 17.8 fF at SS (limit 23.0) | yes |
-| Clock slew at TT, port skew | 60 ps, 5% | 27.6 ps, 29.9 ps skew at port registers (limit 47.1) | yes |
+| Slew, capacitance | Liberty limits | slew 267.2 ps at SS (limit 320), capacitance 19.2 fF at FF (limit 23.0) | yes |
+| Clock slew at TT, port skew | 60 ps, 5% | 23.7 ps; 14.8 ps skew at the `clk` port registers at SS (limit 47.1) | yes |
+| Clock skew over the `clk` registers (plan) | 60 ps at SS | 47.2 ps at SS, 26.8 ps at FF (`check-clocks`) | yes |
+| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | 20.6 to 42.4 ps at SS, 8.9 to 21.4 ps at FF (`check-clocks`) | yes |
 | User interval (bench `workload`) | <= 5,500 cycles | 4,812 | yes |
-| Report latency (all bench runs) | <= 3,400 cycles | 2,785 | yes |
-| Placed cells | about 50,000 | 43,852 (`check-final`) | |
-| Utilization (routed, cells, taps, macros over core) | 56% | 56.2% (`check-final`) | yes |
-| Outline | 1.6:1 | 226.0 x 141.0 um (1.603) | yes |
+| Report latency (all bench runs) | <= 3,400 cycles | 2,809 at most | yes |
+| Placed cells | about 50,000 | 44,608 (`check-final`) | |
+| Utilization (routed, cells, taps, macros over core) | 56% | 56.4% (`check-final`) | yes |
+| Outline | 226.0 x 141.0 um, 1.6:1 within 0.5% | 226.0 x 141.0 um (1.603) | yes |
 | Edges, layers | stream west, report and ring east, clock and scan south; signals M1 to M7 | as specified (`check-final`) | yes |
-| SLVT share | <= 25% of cells | 12.9% (`check-final`) | yes |
+| SLVT share | <= 25% of cells | 13.5% (`check-final`) | yes |
 | Scan | 16 chains within 10 flops | 16 of 335 to 336 (`check-final`), shifted in simulation (`scan-sim`) | yes |
 | Bit slices on site after routing | >= 95% | 99.7% of 2,283 (`check-final`) | yes |
-| Static IR drop | <= 3% per rail | 0.37% VDD, 0.41% VSS | yes |
+| Static IR drop | <= 3% per rail | 0.43% VDD, 0.62% VSS | yes |
 | DRC, LVS, routing | clean | no marker beyond the stock blocks', LVS clean, no router marker | yes |
 | Coverage, mutants | 90% lines and branches | 100% and 100%; mutants 28/30, 16/20 | yes |
-| Power (workload) | | 56.7 mW, 24.0 mW of it in the SRAMs (estimate: typical-only SRAM view) | |
+| Power (workload, TT) | | 57.1 mW, 44.0 mW of it in the SRAMs (estimate: the typical-only SRAM view's 24.0 mW and the specification's 2.5 mW for each SRAM) | |
 
-The runs are recorded in [runs/](runs/runs.rst). What failed stands in
-`signoff/pending` with its figure and cause. Our own clock check also
-misses two of the plan's budgets in r08: clk skew is 107.7 ps at SS against
-60, and the SRAM clocks lead their input registers by 63 to 91 ps at SS
-(31 to 49 ps at FF) against a window of 0 to 60 ps at both corners.
+The runs are recorded in [runs/](runs/runs.rst), r10 in
+`runs/r10_make_signoff.rst` with its worst paths, congestion and own checks.
+
+What is open: the block carries 4,362 hold cells (9.8% of its cells), more
+than r08's 3,992, although the clock tree now meets its budgets. The longer
+insertion delay of the balanced tree puts more OCV on the scan links, and we
+have not yet tried ordering the chains by leaf net. The placed cell count,
+44,608, is below the specification's "about 50,000" because the frozen RTL
+synthesises to that size. The worst hold slack at FF (+5.6 ps) leaves the
+top little room, so the integration notes ask for flat timing of both
+instances.
 
 ## Own checks
 
@@ -58,12 +65,17 @@ what it does not measure, and each has a negative test that is seen to fail.
 | Check | Script | Make target |
 |---|---|---|
 | Utilization, outline, pin sides, SLVT share, chains and balance, routing layers, bit slices on the final database | `flow/check_final.tcl` | `check-final` (negatives: `check-negative`) |
-| Clock insertion delay and skew at both corners, SRAM clock arrival | `flow/check_clocks.tcl` | `check-clocks` |
+| Clock insertion delay and skew at both corners, SRAM clock arrival | `flow/check_clocks.tcl` | `check-clocks` (negatives: `check-negative`) |
 | Hold at the SRAM inputs after the tree (FF) | `flow/report_sram_hold.tcl` | `sram-hold` |
 | Scan shift through all 16 chains of the final netlist | `tb/scan/run_scan.sh` | `scan-sim`, `scan-sim-negative` |
 | Four-state RTL run, no control output unknown after reset | `tb/xprop/run_xprop.sh` | `xprop`, `xprop-negative` |
 | Floorplan and scan targets on the placed database (CI) | `flow/check_floorplan.tcl` | `check-floorplan` |
 | Hand-off views read as the top level reads them: LEF against the plan, Liberty against the block's timing, slice script on its own | `tests/views/read_views.sh` | `read-views`, `read-views-negative` |
+
+`make signoff` also writes two reports for the run record: the worst paths
+and the global-route congestion (`make run-excerpt`, `flow/run_excerpt.py`),
+and the hold cells by endpoint class after each stage that adds them
+(`make hold-cells`, `flow/report_hold_cells.tcl`).
 
 The block is flat, so there is no flat-timing script across a hierarchy:
 `signoff`'s own timing is already flat.
@@ -86,8 +98,8 @@ The block is flat, so there is no flat-timing script across a hierarchy:
 
 The project needs the machine's sign-off command `signoff` (1.6), OpenROAD,
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys,
-Verilator, Icarus Verilog, KLayout (for the GDS stream) and Python 3. Only `SIGNOFF PASS` from `signoff`
-counts as signed off.
+Verilator, Icarus Verilog, KLayout (for the GDS stream) and Python 3. Only
+`SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Use
 
