@@ -3,7 +3,11 @@ Pielinen-SRSA integration notes
 
 These notes are for the radio unit's top-level team. The chip carries two
 copies of ``srsa``, one per carrier, and nothing in the block is particular
-to a copy. The figures are those of run r08 unless a section names another.
+to a copy. The figures are those of run r10 unless a section names another.
+Run r10 is ``make signoff SIGNOFF_FLAGS=--record RUN=r10`` on a clean
+checkout at commit b2ca101. Its sign-off run was repeated at commit d7496db
+on the same build once the run's views had been committed, so both passes
+signed off the same final database.
 
 Hand-off views
 --------------
@@ -11,10 +15,11 @@ Hand-off views
 ``make views`` writes every view from the final database into
 ``build/flow/views/``. The LEF and the two Liberty files of the signing run
 are committed under ``views/``. Each opens with a comment line that names
-its generator and the run (``make views RUN=name``; ``make signoff`` passes
-``RUN`` on), and that line is the only one a second run of the same
+its generator and the run (``make views RUN=name``, and ``make signoff``
+passes ``RUN`` on). That line is the only one a second run of the same
 database changes. Sign-off compares the committed files with those of every
-whole run. The GDS, the netlist and the SPEF are not committed.
+whole run, and the committed files are r10's. The GDS, the netlist and
+the SPEF are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +33,7 @@ whole run. The GDS, the netlist and the SPEF are not committed.
        layout)
    * - LEF
      - ``srsa.lef``
-     - abstract with occupied layers bloated to obstructions; committed
+     - abstract with occupied layers bloated to obstructions, committed
    * - Netlist
      - ``srsa.v``
      - without taps, fill and decap
@@ -38,20 +43,20 @@ whole run. The GDS, the netlist and the SPEF are not committed.
    * - Liberty at SS and FF
      - ``srsa_ss.lib``, ``srsa_ff.lib``
      - timing models of the functional mode, each written in a session
-       that reads one corner, and without the block's input driving cell;
+       that reads one corner, and without the block's input driving cell,
        committed
    * - SDC by mode
      - ``srsa_func.sdc``, ``srsa_shift.sdc``
      - the block's constraints with the port budgets resolved to numbers
    * - Slice placement script
      - ``slice_place.tcl``
-     - the flow's script made to run on its own: it reads the database
+     - the flow's script made to run on its own, which reads the database
        named by ``SLICE_DB`` and writes ``slice_sites.tsv`` and
        ``slices.odb`` where it runs
 
 A timing model written with both corners loaded takes the slow
 clock-to-output into the fast view as well, which would hide hold misses at
-the top. The block's SDC drives every input through a ``BUFx4``; the top
+the top. The block's SDC drives every input through a ``BUFx4``. The top
 drives the ports with its own cells, so the models leave that driver out.
 
 Reading the views
@@ -64,7 +69,7 @@ and compares every port with the block's own timing at the same corner, and
 runs the slice placement script from a folder that holds only the script
 and the final database, where it must reproduce the flow's slice sites.
 ``make read-views-negative`` shows each of these checks failing on a damaged
-copy. On r08's final database all 17 checks pass.
+copy. On r10's final database all 17 checks pass.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -74,7 +79,7 @@ arrival A, which is the SDC's input delay D after the clock arrival L at the
 SDC's reference register, the model's setup requirement is T - U - A - S,
 with T the period, U the setup uncertainty and S the block's setup slack
 timed without derates. For ``s_axis_tvalid`` at SS that is 941 - 28 -
-(318.6 + 376) - 340.8 = -122.4 ps, the model's figure. Setup and hold agree
+(369.1 + 376) - 358.7 = -190.8 ps, the model's figure. Setup and hold agree
 with the block's timing within 0.01 ps at both corners. The rest differs as
 follows, by port group.
 
@@ -86,11 +91,12 @@ follows, by port group.
      - FF
      - At the top
    * - Setup slack that the derates take at the inputs
-     - up to 33 to 60 ps
-     - up to 19 to 29 ps
-     - keep it as margin; a top derate does not reach the model's checks
+     - up to 44 to 60 ps
+     - up to 25 to 29 ps
+     - keep it as margin, since a top derate does not reach the model's
+       checks
    * - Hold slack that the derates take at the inputs
-     - up to 36 to 53 ps
+     - up to 42 to 53 ps
      - up to 22 to 27 ps
      - as above
    * - Clock to output against the block's latest arrival
@@ -98,26 +104,35 @@ follows, by port group.
      - +3.6 to +3.9 ps, up to +21 ps on the ring
      - conservative for setup
    * - Earliest output arrival before the latest
-     - up to 28 ps on ``clk`` outputs, 171 ps on the ring
-     - up to 16 ps, 59 ps on the ring
+     - up to 33 ps on ``clk`` outputs, 169 ps on the ring
+     - up to 15 ps, 58 ps on the ring
      - the model has the latest arrival only, so hold at the receiving
        registers needs this much more
    * - Derates' addition to clock to output
-     - up to 22 to 62 ps
-     - up to 13 to 29 ps
+     - up to 24 to 62 ps
+     - up to 14 to 29 ps
      - as for the inputs
 
 ``rst_n`` and ``ring_rst_n`` appear as setup checks against both clocks. The
 block bounds them by one core period without clock latency and has no hold
 check on them (interface, Resets), so the top should time them the same way
 rather than by the model. ``test_mode`` and ``scan_en`` are held low in the
-functional mode and have no arcs; nor has ``m_axis_tdata[47]``, which is
-constant. The models list ``VDD`` and ``VSS`` as plain inputs; the netlist
+functional mode and have no arcs. Nor has ``m_axis_tdata[47]``, which is
+constant. The models list ``VDD`` and ``VSS`` as plain inputs. The netlist
 has no such ports, and the chip netlist leaves them unconnected.
 
 With ideal clocks, OpenSTA takes the model's clock tree path off every check
 of the block, as if the top's tree ended at the block's registers. The
 figures above hold with the clocks propagated to the block's clock pins.
+
+Hold at the top
+~~~~~~~~~~~~~~~
+
+The block's worst hold slack is +5.6 ps at FF in r10, in the functional and
+the shift mode alike. Timed flat at a top, hold inside a block can read 4 to
+6 ps worse than it does on the block alone, which is as much as that
+margin. We therefore advise the top to time the two instances flat, with
+both netlists and their SPEF, and not to rely on the models alone for hold.
 
 Clocks and resets
 -----------------
@@ -135,9 +150,10 @@ and the report stream 471 ps inside after 470 ps outside. The ring ports have
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block's trees start at its clock pins. Our clock check measured these
-arrivals at the registers on sign-off's parasitics; the models carry their
-own figures as the clock pins' clock tree path.
+The block's trees start at its clock pins. In r10, our clock check
+measured the arrival of the late rising edge at the registers on sign-off's
+parasitics, with the SDC's derates. The models carry their own figures, without
+derates, as the clock pins' clock tree path.
 
 .. list-table::
    :header-rows: 1
@@ -153,52 +169,54 @@ own figures as the clock pins' clock tree path.
    * - ``clk``
      - SS
      - 5,190
-     - 285.5 ps
-     - 356.1 ps
-     - 393.2 ps
-     - 107.7 ps
-     - 224.3, 356.1 ps
+     - 379.9 ps
+     - 407.5 ps
+     - 427.1 ps
+     - 47.2 ps
+     - 320.3, 388.5 ps
    * - ``clk``
      - FF
      - 5,190
-     - 171.0 ps
-     - 206.0 ps
-     - 231.3 ps
-     - 60.3 ps
-     - 134.5, 212.6 ps
+     - 219.0 ps
+     - 235.9 ps
+     - 245.8 ps
+     - 26.8 ps
+     - 191.2, 226.3 ps
    * - ``ring_clk``
      - SS
      - 195
-     - 210.5 ps
-     - 231.0 ps
-     - 259.2 ps
-     - 48.7 ps
-     - 168.7, 227.1 ps
+     - 209.6 ps
+     - 230.3 ps
+     - 258.5 ps
+     - 48.9 ps
+     - 167.5, 226.1 ps
    * - ``ring_clk``
      - FF
      - 195
-     - 117.3 ps
-     - 128.8 ps
-     - 143.4 ps
-     - 26.1 ps
-     - 97.7, 128.3 ps
+     - 116.6 ps
+     - 128.4 ps
+     - 143.1 ps
+     - 26.6 ps
+     - 96.9, 127.9 ps
 
 The two instances are identical, so the chip's tree balances them by giving
-both clock pins the same arrival. The registers that face a block's stream
-ports should then be clocked one mean insertion delay after that pin
-arrival, 356 ps at SS and 206 ps at FF, since the port budgets count from
-there. The skew among the block's own registers stays inside the block and
-is already in its timing. The ring ports have 4.5 ns on each side, far more
-than ``ring_clk``'s insertion delay, so its balance is not critical.
+both clock pins the same arrival. The port budgets are counted from the
+clock arrival at the SDC's reference register (``-reference_pin``). That
+arrival is 369.1 ps after the pin at SS and 216.5 ps at FF, on the late edge
+and without derates (354.2 and 209.7 ps on the early edge). The top's
+registers that face a block's stream ports should be clocked that much after
+the pin arrival. The skew among the block's own registers stays inside the
+block and is already in its timing. The ring ports have 4.5 ns on each side,
+far more than ``ring_clk``'s insertion delay, so its balance is not critical.
 
 Edges and layers
 ----------------
 
 The input stream pins are on the west edge, the report stream and ring pins
 on the east edge, and clocks, resets and scan pins on the south edge. Signal
-pins use M1 to M7. The supply pins are on M9, and the block's M8 and M9
-straps carry power only. The top level should feed VDD and VSS over the M9
-straps at its bump pitch.
+pins are on M4 and M5, and signal wires stay on M1 to M7. The supply pins
+are on M9, and the block's M8 and M9 straps carry power only. The top level
+should feed VDD and VSS over the M9 straps at its bump pitch.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -209,7 +227,7 @@ the 0.048 um tracks of their layer. The table is written from the LEF by
 doc/integration.rst``). Along the edge means up from the south-west corner
 on the west and east edges and east from it on the south edge.
 
-.. pin table: written by doc/pin_table.py from the LEF of run r08
+.. pin table: written by doc/pin_table.py from the LEF of run r10
 
 .. list-table::
    :header-rows: 1
@@ -364,20 +382,21 @@ on the west and east edges and east from it on the south edge.
 Keep-out
 ~~~~~~~~
 
-The LEF obstructs every metal layer, M1 to M9, from the south-west corner to
-226.0 x 140.729 um, the extent of what the block draws. Only a strip of
-0.271 um along the north edge is open. The top therefore routes nothing
-across the block: its wires end at the outline. It reaches a signal pin on
-the pin's own layer and track from outside, straight in, which is the
-layer's preferred direction on every edge (M4 east-west, M5 north-south).
+The LEF of r10 obstructs every metal layer, M1 to M9, from the south-west
+corner to 226.0 x 140.684 um, the extent of what the block draws. Only a
+strip of 0.316 um along the north edge is open. The top therefore routes
+nothing across the block, and its wires end at the outline. It reaches a
+signal pin on the pin's own layer and track from outside, straight in, which
+is the layer's preferred direction on every edge (M4 east-west, M5
+north-south).
 The supply pins are 21 VDD and 21 VSS straps on M9, 1.6 um wide at 10.8 um
-pitch from 1.071 to 139.869 um; they lie under the M9 obstruction and are
-fed from above, not by the top's M9 wires.
+pitch, running from 1.071 to 139.869 um. They lie under the M9 obstruction
+and are fed from above, not by the top's M9 wires.
 
 Between two instances, or between an instance and another macro, a pin edge
 needs a channel in which the top's wires turn off their pins' tracks. With
-one track each on the crossing layer, that is at least the width below;
-facing pin edges need the sum. The north edge has no pins and may face
+one track each on the crossing layer, that is at least the width below.
+Facing pin edges need the sum. The north edge has no pins and may face
 anything at the layers' spacing.
 
 .. list-table::
@@ -407,38 +426,54 @@ anything at the layers' spacing.
 SRAM layout
 -----------
 
-``srsa.gds`` places the eight SRAMs as references to an empty cell named
-``fakeram_256x128``, in R0 and MY at 55.824 um, because the SRAM views that
-the block was built with have no layout. When the top streams the chip, it
-reads the memory's own GDS with the block's and lets that cell of the same
-name replace the empty one. Our own stream allows the empty cells by name
-(``GDS_ALLOW_EMPTY`` in the Makefile's GDS step); the chip's stream should
-not, so that a missing memory layout stops it. The block's GDS has a
+In r10, ``srsa.gds`` places the eight SRAMs as references to an empty cell
+named ``fakeram_256x128``, because the SRAM views that the block was built
+with have no layout. Banks 1, 3, 5 and 7 are placed in R0 and banks 0, 2,
+4 and 6 in MY, all with their origin at y = 55.824 um. When the top streams
+the chip, it reads the memory's own GDS with the block's and lets that cell
+of the same name replace the empty one. Our own stream allows the empty cells
+by name (``GDS_ALLOW_EMPTY`` in the Makefile's GDS step). The chip's stream
+should not, so that a missing memory layout stops it. The block's GDS has a
 database unit of 0.25 nm, and its top cell is ``srsa``.
 
 Power and IR drop
 -----------------
 
+Sign-off measures power at TT in the functional mode, on the bench's
+workload with both clocks at their sign-off periods. The SRAMs' part is an
+estimate. Their model is typical only and gives 24.0 mW at the workload's
+activity, and sign-off adds 2.5 mW for each SRAM (20.0 mW in all) so that the
+static drop is taken with every SRAM at full access. The total and the drops
+below include that addition.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - r08
+     - r10
      - Notes
    * - Power at the bench's workload, TT
-     - 56.7 mW
-     - 24.0 mW of it in the SRAMs, an estimate from a typical-only SRAM
-       model
+     - 57.1 mW
+     - the whole block
+   * - SRAMs
+     - 44.0 mW
+     - estimate, 24.0 mW from the typical-only SRAM model and 20.0 mW
+       added for full access
+   * - Standard cells
+     - 13.1 mW
+     - clock tree 3.8 mW, registers 3.6 mW, other logic 5.7 mW
    * - Static IR drop, VDD
-     - 0.37%
-     - sign-off's static analysis, against the 3% limit per rail
+     - 0.43% (2.98 mV)
+     - sign-off's static analysis at 0.7 V with ideal supplies at the 21 M9
+       straps, against the 3% limit per rail
    * - Static IR drop, VSS
-     - 0.41%
+     - 0.62% (4.37 mV)
      - as above
 
 The drop in the chip's grid down to the block's M9 pins adds to the block's
-own, so the chip's grid may take the rest of the 3%: 2.63% on VDD and 2.59%
-on VSS at each instance, with both instances drawing at once.
+own, so the chip's grid may take the rest of the 3%. That is 2.57% (18.0 mV)
+on VDD and 2.38% (16.6 mV) on VSS at each instance, with both instances
+drawing at once.
 
 Test
 ----
