@@ -323,6 +323,11 @@ hold-cells: $(BUILD)/17_final.odb
 hold-surplus: $(BUILD)/17_final.odb
 	$(OPENROAD) $(FLOW)/report_hold_surplus.tcl
 
+# Scan links by the clock leaf nets of their flops
+.PHONY: scan-links
+scan-links: $(BUILD)/17_final.odb
+	$(OPENROAD) $(FLOW)/report_scan_links.tcl
+
 # Hold at the SRAM inputs after the tree
 sram-hold: $(BUILD)/12_cts.odb
 	$(OPENROAD) $(FLOW)/report_sram_hold.tcl

@@ -310,8 +310,15 @@ Not checked, and open
 
 - The first pass at b2ca101 had no ``hold-cells`` step and no ``clk_skew``
   negative test. Both ran in the pass at d7496db on the same database.
-- The hold cells were not reduced. We have not yet tried ordering the scan
-  chains by leaf net, which would keep most scan links inside one leaf
-  group where no hold cell is needed.
+- The hold cells were not reduced. A study of the scan links on r10's
+  databases (``make scan-links``, ``flow/report_scan_links.tcl``,
+  ``runs/r10_scan_links.txt``) found that links between two flops on one
+  clock leaf net carry 2 hold cells over 1,704 links, while links across
+  gated branches carry 1,564 over 1,707. The chains are stitched by
+  location before the tree exists. Stitched again by leaf net after the
+  tree, they would cross leaf nets 757 times instead of 3,653, which at
+  today's cells per link would save about 1,900 of the 2,210 hold cells on
+  scan links. That is an estimate, not a run. The 189 links into the ring
+  node carry 942 hold cells, from the ring clock's 200 ps hold uncertainty.
 - ``check-clocks`` reads arrivals at SS and FF only. TT is covered by
   sign-off's clock slew and port skew items.
