@@ -57,6 +57,35 @@ synthesises to that size. The worst hold slack at FF (+5.6 ps) leaves the
 top little room, so the integration notes ask for flat timing of both
 instances.
 
+## Release 1.0
+
+Release 1.0 is commit 19c0eaf (tag `v1.0`). Nothing that the flow reads
+changed after run r10's start at b2ca101, so r10's database is the
+release's. On a clean checkout of 19c0eaf with r10's build folder,
+`make signoff SIGNOFF_FLAGS=--record RUN=r10` found every flow step and view
+current by key, gave `SIGNOFF PASS srsa: 29 passed` with every own script
+and negative test passing, and recorded the same figures as
+`runs/signoff.csv`. `signoff run signoff/srsa.toml --release` on the same
+build then gave `SIGNOFF PASS srsa: 30 passed` (the record item too). The
+verdict lines are in `runs/release_1.0.txt`.
+
+The release's views, written by `make views` in run r10 into
+`build/flow/views/`:
+
+| View | File | Size (bytes) | Committed |
+|---|---|---|---|
+| GDS (SRAMs as empty cells) | `srsa.gds` | 59,307,166 | no |
+| LEF | `srsa.lef` | 55,793 | `views/` |
+| Netlist | `srsa.v` | 5,213,227 | no |
+| Liberty at SS | `srsa_ss.lib` | 262,559 | `views/` |
+| Liberty at FF | `srsa_ff.lib` | 261,468 | `views/` |
+| SPEF | `srsa.spef` | 64,004,679 | no |
+| SDC, functional | `srsa_func.sdc` | 170,018 | no |
+| SDC, scan shift | `srsa_shift.sdc` | 157,791 | no |
+| Slice placement script | `slice_place.tcl` | 7,792 | no |
+
+Their use at the top level is described in the integration notes.
+
 ## Own checks
 
 `signoff` judges function, timing, layout and the decks. These scripts cover
