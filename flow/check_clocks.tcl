@@ -89,6 +89,41 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk
         lappend flops $pin
     }
 }
+# registers behind a clock gate, found up the clock net through buffers
+proc gated_net {net} {
+    global gated_of
+    set name [$net getName]
+    if {[info exists gated_of($name)]} {
+        return $gated_of($name)
+    }
+    set gated_of($name) 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gated_of($name) 1
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set gated_of($name) [gated_net [$input getNet]]
+                }
+            }
+        }
+    }
+    return $gated_of($name)
+}
+set ungated_flops {}
+set gated_flops {}
+foreach pin $flops {
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+    if {$net ne "NULL" && [gated_net $net]} {
+        lappend gated_flops $pin
+    } else {
+        lappend ungated_flops $pin
+    }
+}
+
 set by_pin [dict create]
 set unclocked {}
 foreach pin [concat $flops $gates $srams] {
@@ -135,7 +170,7 @@ foreach corner $corners {
     note ""
     note [format $table_format $corner clock sinks count "min" mean "max" skew]
     foreach clock {clk ring_clk} {
-        set groups [list flops $flops gates $gates]
+        set groups [list flops $flops ungated $ungated_flops gated $gated_flops gates $gates]
         if {$clock eq "clk"} {
             lappend groups srams $srams
         }

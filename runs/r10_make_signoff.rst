@@ -130,9 +130,17 @@ The skew by branch class, from the same check:
      - Sinks
      - SS skew
      - FF skew
-   * - Registers on ``clk`` (ungated and gated)
+   * - Registers on ``clk``, all
      - 5,190
      - 47.2 ps
+     - 26.8 ps
+   * - Registers on ``clk``, ungated
+     - 786
+     - 29.0 ps
+     - 17.2 ps
+   * - Registers on ``clk``, behind a clock gate
+     - 4,404
+     - 43.6 ps
      - 26.8 ps
    * - Clock gates on ``clk``
      - 73
@@ -142,12 +150,18 @@ The skew by branch class, from the same check:
      - 8
      - 21.7 ps
      - 13.0 ps
-   * - Ring node registers (``ring_clk``)
-     - 195
-     - 48.9 ps
-     - 26.6 ps
+   * - Ring node registers (``ring_clk``), ungated and gated
+     - 115 and 80
+     - 48.9 ps (6.4 and 14.2 ps within each)
+     - 26.6 ps (5.9 and 8.7 ps within each)
 
-The gates spread more than their registers by design, since the pads sit
+The ungated and gated rows were added to ``check_clocks.tcl`` after the
+run and read from r10's final database and sign-off's SPEF with the rest of
+the check unchanged. The ungated ``clk`` registers end 14.6 ps earlier on
+the mean than the gated ones at SS (395.2 against 409.8 ps). On the ring
+node the gated registers end 42 ps after the ungated ones, which the
+10 ns ring clock carries without a budget. The gates spread more than their
+registers by design, since the pads sit
 above or below a gate as its subtree needs. The mean insertion delay at SS
 is 51 ps longer than in r08. The four SRAM pairs aimed at a lead of 15 ps on the
 global-route estimate and read 17.7 to 31.5 ps there (trim log). The SS
