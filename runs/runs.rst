@@ -141,3 +141,13 @@ not reached, so the figure does not exist yet.
      - 0 beyond stock
      - 6,171
      - r10_make_signoff.rst
+   * - r11
+     - 19c0eaf
+     - ``make views`` from an empty build folder at the release, compared with r10
+     - +17.5 (ECO stage, flow parasitics)
+     - 0
+     - +5.6 (ECO stage, FF)
+     - 0
+     - not run
+     - 6,171
+     - r11_rebuild.rst
