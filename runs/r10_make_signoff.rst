@@ -332,7 +332,10 @@ Not checked, and open
   location before the tree exists. Stitched again by leaf net after the
   tree, they would cross leaf nets 757 times instead of 3,653, which at
   today's cells per link would save about 1,900 of the 2,210 hold cells on
-  scan links. That is an estimate, not a run. The 189 links into the ring
+  scan links. That was an estimate. Trial c3 (``runs/c3_scan_restitch.rst``,
+branch ``scan-restitch``) then ran it from r10's placement and left 277 hold
+cells on scan links and 2,668 in all, with every sign-off check passing but
+``rebuilt`` and ``record``. The 189 links into the ring
   node carry 942 hold cells, from the ring clock's 200 ps hold uncertainty.
 - ``check-clocks`` reads arrivals at SS and FF only. TT is covered by
   sign-off's clock slew and port skew items.

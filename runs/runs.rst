@@ -151,3 +151,13 @@ not reached, so the figure does not exist yet.
      - not run
      - 6,171
      - r11_rebuild.rst
+   * - c3
+     - fe54121 (branch scan-restitch)
+     - ``make signoff`` from the placement of a clean build at 19c0eaf, scan chains stitched again by clock leaf net; failed only ``rebuilt`` (r10's views) and ``record`` (cell area)
+     - +14.1
+     - 0
+     - +4.0 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,001
+     - c3_scan_restitch.rst

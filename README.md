@@ -49,13 +49,19 @@ The runs are recorded in [runs/](runs/runs.rst), r10 in
 `runs/r10_make_signoff.rst` with its worst paths, congestion and own checks.
 
 What is open: the block carries 4,362 hold cells (9.8% of its cells), more
-than r08's 3,992, although the clock tree now meets its budgets. The longer
-insertion delay of the balanced tree puts more OCV on the scan links, and we
-have not yet tried ordering the chains by leaf net. The placed cell count,
-44,608, is below the specification's "about 50,000" because the frozen RTL
-synthesises to that size. The worst hold slack at FF (+5.6 ps) leaves the
-top little room, so the integration notes ask for flat timing of both
-instances.
+than r08's 3,992, although the clock tree now meets its budgets. About half
+sit on scan links between flops on different gated clock branches, because
+the chains are stitched by location before the tree exists, and the
+release keeps that stitch. Trial c3, on branch `scan-restitch`, stitches the
+chains again by clock leaf net after the tree. It left 2,668 hold cells (277
+on scan links) and 6,001 um2 of cells, with hold at FF +4.0 ps, and passed
+every sign-off check but the two that compare with the release's committed
+views and figures (`runs/c3_scan_restitch.rst`). It is not on main yet.
+
+The placed cell count, 44,608, is below the specification's "about 50,000"
+because the frozen RTL synthesises to that size. The worst hold slack at FF
+(+5.6 ps) leaves the top little room, so the integration notes ask for flat
+timing of both instances.
 
 ## Release 1.0
 
