@@ -49,8 +49,8 @@ The runs are recorded in [runs/](runs/runs.rst), r10 in
 `runs/r10_make_signoff.rst` with its worst paths, congestion and own checks.
 
 What is open: the block carries 4,362 hold cells (9.8% of its cells), more
-than r08's 3,992, although the clock tree now meets its budgets. About half
-sit on scan links between flops on different gated clock branches, because
+than r08's 3,992, although the clock tree now meets its budgets. Half of them
+sit on scan links, most between flops on different gated clock branches, because
 the chains are stitched by location before the tree exists, and the
 release keeps that stitch. Trial c3, on branch `scan-restitch`, stitches the
 chains again by clock leaf net after the tree. It left 2,668 hold cells (277
