@@ -75,7 +75,7 @@ $(eval $(call keyed,9_global,$(BUILD)/9_global.odb,8_slices,$(OPENROAD),$(FLOW)/
 $(eval $(call keyed,10_stitched,$(BUILD)/10_stitched.odb,9_global,$(OPENROAD),$(FLOW)/scan_stitch.tcl $(COMMON)))
 $(eval $(call keyed,11_placed,$(BUILD)/11_placed.odb,10_stitched,$(OPENROAD),$(FLOW)/detail_place.tcl $(TIMED)))
 $(eval $(call keyed,12_report,$(BUILD)/report/placed_summary.txt,11_placed,$(OPENROAD),$(FLOW)/report.tcl $(TIMED)))
-$(eval $(call keyed,12_cts,$(BUILD)/12_cts.odb,11_placed,$(OPENROAD),$(FLOW)/cts.tcl $(FLOW)/clock_balance.tcl $(FLOW)/sram_inputs.tcl $(TIMED)))
+$(eval $(call keyed,12_cts,$(BUILD)/12_cts.odb,11_placed,$(OPENROAD),$(FLOW)/cts.tcl $(FLOW)/clock_balance.tcl $(FLOW)/sram_inputs.tcl $(FLOW)/scan_restitch.tcl $(FLOW)/scan_trace.tcl $(TIMED)))
 $(eval $(call keyed,13_shift,$(BUILD)/13_shift.odb,12_cts,$(OPENROAD),$(FLOW)/shift_hold.tcl $(LIBERTY) $(SHIFT_SDC)))
 $(eval $(call keyed,14_trim,$(BUILD)/14_trim.odb,13_shift,$(OPENROAD),$(FLOW)/clock_trim.tcl $(FLOW)/clock_balance.tcl $(FLOW)/sram_inputs.tcl $(TIMED)))
 $(eval $(call keyed,14_groute_func,$(BUILD)/14_groute_func.odb,14_trim,$(OPENROAD),$(FLOW)/global_route.tcl $(TIMED)))

@@ -394,6 +394,12 @@ $mux_input disconnect
 set mux_target [expr {$clk_mean - $ring_mean}]
 hang $mux_input "$ring_clock_mux_cell/A1" [tree_drivers $x $y [expr {250 * [$block getDbUnitsPerMicron]}] [expr {$mux_target - 80}] [expr {$mux_target + 40}] $mux_target] $mux_target
 
+# Scan chains by leaf net
+# Stitched by location before the tree, consecutive flops often hang on
+# different leaf nets, and such links took most of the hold cells (r10:
+# 2,200 of 4,362).
+source $flow_dir/scan_restitch.tcl
+
 # Port budgets follow the tree
 # The SDC measures the mean arrival at the registers once the tree is
 # built, so it is read again.

@@ -37,7 +37,14 @@ set hold [sta::worst_slack_cmd min]
 set hold_fast [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 utl::info FLW 140 [format "$mode, routed: setup %.1f ps, hold %.1f ps (%.1f at FF)" [expr {1e12 * $setup}] [expr {1e12 * $hold}] $hold_fast]
 
-if {$setup < 0 || $hold < 0} {
+# Hold is repaired to 6 ps at either corner, release 1.0's FF hold slack of
+# 5.6 ps rounded up. This stage's extraction read the same worst FF hold as
+# sign-off in r10 and c3 (5.6 and 4.0 ps), so no more is added for the
+# step to sign-off. The setup kept meanwhile is the 13.2 ps of release 1.0
+# plus the 4.3 ps that r10's func setup lost from this stage to sign-off.
+set hold_margin 6
+set kept_setup 18
+if {$setup < 0 || $hold < 1e-12 * $hold_margin} {
     # cells and their places before the repair
     set before {}
     foreach inst [$block getInsts] {
@@ -56,7 +63,7 @@ if {$setup < 0 || $hold < 0} {
     if {$mode eq "func"} {
         repair_timing -setup -setup_margin 0 -repair_tns 100
     }
-    repair_timing -hold -hold_margin 2 -setup_margin 0 -max_buffer_percent 2
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $kept_setup -max_buffer_percent 2
 
     # Only new and resized cells move. A resized cell kept locked in place
     # would overlap its neighbour.
