@@ -10,9 +10,8 @@ export FLOW_BUILD := $(BUILD)
 NUM_CORES := 8
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
-# RUN names the run in the header of the committed views (make signoff RUN=r09).
+# RUN labels the run excerpt of a run record (make signoff RUN=r12).
 RUN ?= local
-export RUN
 
 # ---------------------------------------------------------------------------
 # Flow: ORFS synthesis, then our own stages, one database each
@@ -210,8 +209,9 @@ $(BUILD)/report/final_summary.txt:
 
 # ---------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by
-# mode, and the slice placement script. The LEF and the Liberty files are
-# committed under views/ from the signing run.
+# mode, the slice placement script and the scan chain table. The LEF, the
+# Liberty files and the scan chain table are committed under views/ from
+# the signing run.
 # ---------------------------------------------------------------------------
 
 .PHONY: views read-views read-views-negative
@@ -223,20 +223,22 @@ views: $(VIEWS)/srsa_ss.lib $(VIEWS)/srsa_ff.lib $(VIEWS)/srsa_func.sdc $(VIEWS)
 	cp $(BUILD)/17_final.spef $(VIEWS)/srsa.spef
 	ls -l $(VIEWS)
 
-# The views read the SPEF that the final report writes.
-# The run's name goes into each view's header, so a new name writes them
-# again. The SS session also writes the LEF and the slice placement script.
-VIEW_FILES := $(FLOW)/views.tcl $(FLOW)/slice_place.tcl $(FLOW)/settings.tcl $(PLATFORM_DIR)/liberty_suppressions.tcl
-$(eval $(call keyed,19_views_ss,$(VIEWS)/srsa_ss.lib,18_report,VIEW=ss RUN=$(RUN) $(OPENROAD),$(VIEW_FILES) $(FUNC_SDC)))
-$(eval $(call keyed,19_views_ff,$(VIEWS)/srsa_ff.lib,18_report,VIEW=ff RUN=$(RUN) $(OPENROAD),$(VIEW_FILES) $(FUNC_SDC)))
-$(eval $(call keyed,19_views_func,$(VIEWS)/srsa_func.sdc,18_report,VIEW=func RUN=$(RUN) $(OPENROAD),$(VIEW_FILES) $(FUNC_SDC)))
-$(eval $(call keyed,19_views_shift,$(VIEWS)/srsa_shift.sdc,18_report,VIEW=shift RUN=$(RUN) $(OPENROAD),$(VIEW_FILES) $(SHIFT_SDC)))
+# The views read the SPEF that the final report writes. Their headers name
+# the final stage's key, which follows from the sources, so two builds of
+# one commit write equal views. The SS session also writes the LEF, the
+# slice placement script and the scan chain table.
+VIEW_FILES := $(FLOW)/views.tcl $(FLOW)/slice_place.tcl $(FLOW)/settings.tcl $(FLOW)/scan_trace.tcl \
+	$(PLATFORM_DIR)/liberty_suppressions.tcl
+$(eval $(call keyed,19_views_ss,$(VIEWS)/srsa_ss.lib,18_report,VIEW=ss $(OPENROAD),$(VIEW_FILES) $(FUNC_SDC)))
+$(eval $(call keyed,19_views_ff,$(VIEWS)/srsa_ff.lib,18_report,VIEW=ff $(OPENROAD),$(VIEW_FILES) $(FUNC_SDC)))
+$(eval $(call keyed,19_views_func,$(VIEWS)/srsa_func.sdc,18_report,VIEW=func $(OPENROAD),$(VIEW_FILES) $(FUNC_SDC)))
+$(eval $(call keyed,19_views_shift,$(VIEWS)/srsa_shift.sdc,18_report,VIEW=shift $(OPENROAD),$(VIEW_FILES) $(SHIFT_SDC)))
 
 # one session a view, since the timing model must see one corner only
 define view
 	$(call forget,19_views_$(1))
 	mkdir -p $(VIEWS) $(BUILD)/log
-	VIEW=$(1) $(OPENROAD) -log $(BUILD)/log/19_views_$(1).log $(FLOW)/views.tcl
+	VIEW=$(1) FLOW_KEY=$(KEY_17_final) $(OPENROAD) -log $(BUILD)/log/19_views_$(1).log $(FLOW)/views.tcl
 	$(call store,19_views_$(1))
 endef
 
@@ -363,7 +365,7 @@ signoff:
 	@status=0; \
 	for step in gds views sign-off-run $(OWN_STEPS); do \
 		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step RUN=$(RUN) > $(SUMMARY)/$$step.log 2>&1; then result=done; else result=FAILED; status=1; fi; \
+		if $(MAKE) --no-print-directory $$step > $(SUMMARY)/$$step.log 2>&1; then result=done; else result=FAILED; status=1; fi; \
 		line="$$(printf '%-18s %-7s %6d s' $$step $$result $$(( $$(date +%s) - start )))"; \
 		if [ $$step = gds ]; then line="$$line  $$(cat $(BUILD)/report/eco_status_func.txt $(BUILD)/report/eco_status_shift.txt 2>/dev/null | paste -sd' ' || echo 'no ECO status')"; fi; \
 		if [ $$step = sign-off-run ]; then line="$$line  $$(grep -E '^SIGNOFF ' $(SUMMARY)/$$step.log | tail -n 1)"; fi; \

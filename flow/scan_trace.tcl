@@ -73,3 +73,32 @@ proc next_stops {start port} {
     return $stops
 }
 
+# First clock gate above a clock net, and the clock at its root
+proc clock_source {net} {
+    global ring_clock_mux clock_source_of
+    set name [$net getName]
+    if {[info exists clock_source_of($name)]} {
+        return $clock_source_of($name)
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [set clock_source_of($name) [list "" clk]]
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 201 "clock net $name has no driver"
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match $ring_clock_mux [$inst getName]]} {
+        set result [list "" ring_clk]
+    } elseif {[string match ICG* $cell]} {
+        set result [list [$inst getName] [lindex [clock_source [[$inst findITerm CLK] getNet]] 1]]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+        set result [clock_source [[$inst findITerm A] getNet]]
+    } else {
+        utl::error FLW 202 "clock net $name is driven by [$inst getName] ($cell)"
+    }
+    return [set clock_source_of($name) $result]
+}

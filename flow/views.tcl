@@ -4,7 +4,12 @@
 # Liberty view is written in a session that reads one corner only.
 source [file dirname [info script]]/settings.tcl
 set view $::env(VIEW)
-set run [expr {[info exists ::env(RUN)] && $::env(RUN) ne "" ? $::env(RUN) : "local"}]
+# The headers name the final stage's content key, which follows from the
+# sources alone, so two builds of one commit write equal views.
+if {![info exists ::env(FLOW_KEY)] || ![regexp {^[0-9a-f]{32}$} $::env(FLOW_KEY)]} {
+    utl::error FLW 167 "FLOW_KEY must give the final stage's content key"
+}
+set flow_key $::env(FLOW_KEY)
 set corner_tag [dict get {ss SS ff FF func SS shift SS} $view]
 set mode [expr {$view eq "shift" ? "shift" : "func"}]
 set view_dir $build_dir/views
@@ -48,8 +53,7 @@ if {$sdc_status || [regexp {(WARNING|ERROR|Warning|Error)} $sdc_messages]} {
 }
 set_propagated_clock [all_clocks]
 
-# The committed views open with a line naming their generator and run, the
-# only line that a second run of the same database changes.
+# The committed views open with a line naming their generator and the key.
 proc head_view {path line} {
     set source [open $path]
     set text [read $source]
@@ -60,8 +64,8 @@ proc head_view {path line} {
 }
 
 proc origin {file} {
-    global run
-    return "$file: written by flow/views.tcl (make views), run $run"
+    global flow_key
+    return "$file: written by flow/views.tcl (make views) from the final stage with flow key $flow_key"
 }
 
 # The hand-off copy of the slice placement runs from its own folder, so the
@@ -128,6 +132,50 @@ foreach inst [[ord::get_db_block] getInsts] {
     close $target
 }
 
+# Scan chains in shift order, one row a flop and one for the chain's
+# scan_out port. The inverted column gives the polarity at the flop's SI
+# pin, or at the port, against the value driven into scan_in.
+proc write_scan_table {path} {
+    global flow_dir scan_chains block ring_clock_mux
+    set block [ord::get_db_block]
+    source $flow_dir/scan_trace.tcl
+    set target [open $path w]
+    puts $target "# [origin [file tail $path]]"
+    puts $target "# Shift with test_mode 1 and scan_en 1 on the rising edge of clk. Each flop's SI takes its predecessor's QN."
+    puts $target "chain\tscan_in\tscan_out\tlength\tposition\tinstance\tclock\tinverted"
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set in_port "scan_in\[$chain\]"
+        set out_port "scan_out\[$chain\]"
+        set rows {}
+        set net [[$block findBTerm $in_port] getNet]
+        set inversions 0
+        while 1 {
+            set stops [next_stops $net $out_port]
+            if {[llength $stops] != 1} {
+                utl::error FLW 168 "chain $chain forks or breaks after [llength $rows] flops"
+            }
+            lassign [lindex $stops 0] kind item inverters
+            incr inversions $inverters
+            if {$kind eq "port"} {
+                lappend rows [list $out_port - [expr {$inversions % 2}]]
+                break
+            }
+            set clock [lindex [clock_source [[$item findITerm CLK] getNet]] 1]
+            lappend rows [list [string map {\\ {}} [$item getName]] $clock [expr {$inversions % 2}]]
+            incr inversions
+            set net [[$item findITerm QN] getNet]
+        }
+        set length [expr {[llength $rows] - 1}]
+        set position 0
+        foreach row $rows {
+            lassign $row name clock inverted
+            puts $target [join [list $chain $in_port $out_port $length $position $name $clock [expr {$inverted ? "yes" : "no"}]] "\t"]
+            incr position
+        }
+    }
+    close $target
+}
+
 # views
 if {$view in {ss ff}} {
     file delete $sdc_file
@@ -146,4 +194,6 @@ if {$view eq "ss"} {
     utl::info FLW 163 "wrote $view_dir/srsa.lef"
     write_slice_script $view_dir/slice_place.tcl
     utl::info FLW 166 "wrote $view_dir/slice_place.tcl"
+    write_scan_table $view_dir/srsa_scan.tsv
+    utl::info FLW 169 "wrote $view_dir/srsa_scan.tsv"
 }

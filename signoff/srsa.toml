@@ -24,8 +24,9 @@ sdc = ["flow/srsa_func.sdc"]
 name = "shift"
 sdc = ["flow/srsa_shift.sdc"]
 
-# Hand-off views. The LEF and the Liberty files under views/ come from the
-# signing run; every whole run compares them with the views it just built.
+# Hand-off views. The LEF, the Liberty files and the scan chain table under
+# views/ come from the signing run; every whole run compares them with the
+# views it just built.
 [[rebuilt]]
 committed = "views/srsa.lef"
 built = "build/flow/views/srsa.lef"
@@ -37,6 +38,10 @@ built = "build/flow/views/srsa_ss.lib"
 [[rebuilt]]
 committed = "views/srsa_ff.lib"
 built = "build/flow/views/srsa_ff.lib"
+
+[[rebuilt]]
+committed = "views/srsa_scan.tsv"
+built = "build/flow/views/srsa_scan.tsv"
 
 # Crossings
 [[crossing]]
@@ -95,3 +100,26 @@ max = 141.0
 figure = "utilisation_pct"
 min = 55.5
 max = 56.5
+
+# Release 1.1 gives no margin of release 1.0 (run r10) away: setup at SS,
+# hold at FF in both modes and the workload power stay at r10's figures,
+# and the cell area keeps most of what the scan reorder saved.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0132
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0056
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0056
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6050.0
+
+[[goal]]
+figure = "power_mw"
+max = 57.09

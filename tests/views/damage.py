@@ -43,6 +43,7 @@ def main():
     case, folder = sys.argv[1], Path(sys.argv[2])
     lef, ss, ff = folder / "srsa.lef", folder / "srsa_ss.lib", folder / "srsa_ff.lib"
     slices = folder / "slice_place.tcl"
+    scan = folder / "srsa_scan.tsv"
     if case == "lef_size":
         lef.write_text(lef.read_text().replace("SIZE 226 BY 141 ;", "SIZE 226 BY 140 ;", 1))
     elif case == "lef_pin_layer":
@@ -92,6 +93,21 @@ def main():
         if damaged == text:
             raise ValueError("no rd_data_a column in the slice script")
         slices.write_text(damaged)
+    elif case in ("scan_swapped", "scan_dropped", "scan_polarity"):
+        lines = scan.read_text().splitlines(keepends=True)
+        rows = [index for index, line in enumerate(lines) if line.startswith("3\t")]
+        first, second = rows[100], rows[101]
+        if case == "scan_swapped":
+            one, two = lines[first].split("\t"), lines[second].split("\t")
+            one[5], two[5] = two[5], one[5]
+            lines[first], lines[second] = "\t".join(one), "\t".join(two)
+        elif case == "scan_dropped":
+            del lines[first]
+        else:
+            fields = lines[first].split("\t")
+            fields[7] = "no\n" if fields[7] == "yes\n" else "yes\n"
+            lines[first] = "\t".join(fields)
+        scan.write_text("".join(lines))
     else:
         raise ValueError(f"unknown case {case}")
 

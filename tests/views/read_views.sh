@@ -24,7 +24,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 if [ $# -lt 2 ]; then
-    echo "usage: read_views.sh [--only lef|liberty|slices] [--timing FOLDER] VIEWS BUILD [OUT]"
+    echo "usage: read_views.sh [--only lef|liberty|slices|scan] [--timing FOLDER] VIEWS BUILD [OUT]"
     exit 2
 fi
 if [ ! -d "$1" ] || [ ! -d "$2" ]; then
@@ -111,6 +111,12 @@ if [ -z "$only" ] || [ "$only" = slices ]; then
             failed=1
         fi
     fi
+fi
+
+# scan chain table against the netlist view
+if [ -z "$only" ] || [ "$only" = scan ]; then
+    python3 "$root/tests/views/read_scan.py" "$views/srsa_scan.tsv" "$views/srsa.v" > "$out/scan.log" 2>&1
+    verdicts "$out/scan.log" "scan_ports scan_order"
 fi
 
 if [ $failed -ne 0 ]; then

@@ -37,7 +37,7 @@ while read -r name step checks; do
     copy=$out/$name
     mkdir -p "$copy/views"
     cp "$views"/srsa.lef "$views"/srsa_ss.lib "$views"/srsa_ff.lib "$views"/srsa_func.sdc "$views"/srsa.v \
-        "$views"/slice_place.tcl "$copy/views/"
+        "$views"/slice_place.tcl "$views"/srsa_scan.tsv "$copy/views/"
     if ! python3 "$root/tests/views/damage.py" "$name" "$copy/views" > "$copy/damage.log" 2>&1; then
         echo "ERROR $name: the damage failed (see $copy/damage.log)"
         failed=1
@@ -88,6 +88,9 @@ liberty_hold liberty ff_hold
 liberty_output liberty ss_outputs
 liberty_arcs_dropped liberty ss_untimed ss_setup ss_hold
 slice_offset slices slice_script
+scan_swapped scan scan_order
+scan_dropped scan scan_ports scan_order
+scan_polarity scan scan_order
 CASES
 
 if [ $failed -ne 0 ]; then
