@@ -10,7 +10,8 @@ that the radio can serve together. The radio unit chip carries two copies,
 one per 100 MHz carrier, so nothing in the block is particular to a chip.
 
 The block is a flat ASAP7 macro clocked at 1.0625 GHz (941 ps), with eight
-256 x 128 SRAMs (``fakeram_256x128``) and about 50,000 placed cells. What is
+256 x 128 SRAMs (``fakeram_256x128``) and about 43,000 placed cells at
+``LANES = 2``. What is
 seen at the pins and registers is specified in the interface document
 (Pielinen-SRSA interface). The ports between units are in the units note
 (Pielinen-SRSA units). This plan covers how the block is built and why.
@@ -159,8 +160,16 @@ toggle request and acknowledge through ``srsa_sync``. Every crossing gets a
 Floorplan
 ---------
 
-At about 50,000 placed cells we expect 6,500 to 8,000 um2 of standard cells
-after scan, clock tree and repair. The macros are 16.72 x 84 um each, 11,236
+The specification's "about 50,000 placed cells" was an estimate made before
+the RTL. ``LANES = 2`` is the setting nearest it that meets both rate
+bounds, and it builds to about 43,000 placed cells and 6,000 um2 of standard
+cells after scan, clock tree and repair (42,941 cells and 6,000.6 um2 in
+trial c3, 44,608 and 6,171.2 um2 in release 1.0's run r10, which carried
+1,700 more hold cells). ``LANES = 4`` would add about 16,000 cells, two more
+correlator lanes, and land at 58,000 to 67,000 placed cells by the first
+synthesis's estimate (run r01), further from the figure and with no rate
+to gain. The floorplan was sized at RTL freeze for 6,500 to 8,000 um2 of
+standard cells. The macros are 16.72 x 84 um each, 11,236
 um2 together. At 56% utilization the core is then about 32,000 um2, and the
 die about 226 x 141 um at 1.6 to 1. Two macros do not fit above each other
 (168 um), so the eight macros form one row along the north edge and the logic
@@ -415,10 +424,32 @@ Scan and clock gating
 
 Every flop except the reset synchronizers is replaced by its SDFH twin and
 stitched into 16 chains balanced within 10 flops, by our own scripts (the
-stock scan replacement fails on ASAP7). Chains are stitched by location after
-global placement and never end on a synchronizer's first stage. ``scan_en``
-drives the test enable of every clock gate, and the SRAM chip enables are
-held low while ``scan_en`` is high.
+stock scan replacement fails on ASAP7). No chain ends on a synchronizer's
+first stage, and the two links between ``clk`` and ``ring_clk`` flops pass
+an AND with ``test_mode``, so in functional use they carry a constant.
+``scan_en`` drives the test enable of every clock gate, and the SRAM chip
+enables are held low while ``scan_en`` is high.
+
+The chains are stitched twice. After global placement they are stitched by
+location, so that placement sees short scan wires. Once the clock tree
+stands, and before any hold repair, the tree stage stitches them again by
+clock leaf net (``flow/scan_restitch.tcl``). A link between two flops on one
+leaf net has almost no skew and needs no hold cell, while a link across
+gated branches sees their whole skew. In release 1.0 (run r10), with chains
+in location order, 3,535 links crossed leaf nets and 2,200 of the 4,362 hold
+cells sat on scan links. Leaf groups are taken west to east and cut into 16
+chains at group boundaries, where one lies within three flops of an equal
+share. Inside a chain the clock gates of its west half run north and those
+of its east half run back south, each gate's leaf nets and flops together.
+The ring node's 189 flops form one stretch in the chain whose share of the
+core flops surrounds them. Each chain keeps its scan ports and port buffers.
+In trial c3, 595 links then crossed leaf nets.
+
+The chain order therefore follows the tree and changes with any change to
+placement or clock tree. The hand-off carries it as a table
+(``views/srsa_scan.tsv``) with each chain's ports, length, and the shift
+order of its flops with their clock and polarity. ``make read-views`` traces
+the netlist view from every ``scan_in`` port and compares the table.
 
 Every register bank of three bits or more that holds its value under a
 common enable has its own ``srsa_clock_gate``. A bank with a synchronous reset
