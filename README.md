@@ -65,7 +65,7 @@ timing of both instances.
 
 ## Release 1.0
 
-Release 1.0 is commit 19c0eaf (tag `v1.0`). Nothing that the flow reads
+Release 1.0 is commit 19c0eaf. Nothing that the flow reads
 changed after run r10's start at b2ca101, so r10's database is the
 release's. On a clean checkout of 19c0eaf with r10's build folder,
 `make signoff SIGNOFF_FLAGS=--record RUN=r10` found every flow step and view
@@ -74,6 +74,12 @@ and negative test passing, and recorded the same figures as
 `runs/signoff.csv`. `signoff run signoff/srsa.toml --release` on the same
 build then gave `SIGNOFF PASS srsa: 30 passed` (the record item too). The
 verdict lines are in `runs/release_1.0.txt`.
+
+To rebuild release 1.0, check out its commit in a clean clone, link
+`build/` to an empty folder and run `make signoff RUN=r10`. Its LEF and
+Liberty views name the run in their first line, so without `RUN=r10` the
+rebuilt views differ in that line and sign-off fails `rebuilt`. The flow
+and every other check are the same.
 
 The release's views, written by `make views` in run r10 into
 `build/flow/views/`:
