@@ -312,11 +312,15 @@ xprop-negative:
 	$(ROOT)/tb/xprop/run_negative.sh
 
 # Hold cells by endpoint class after each stage that adds them
+# The final database alone is held to limits, set above trial c3's 2,668
+# cells and 277 on scan links and well under r10's 4,362 and 2,200.
 .PHONY: hold-cells
 hold-cells: $(BUILD)/17_final.odb
-	for stage in 12_cts 13_shift 14_groute 17_final; do \
+	for stage in 12_cts 13_shift 14_groute; do \
 		REPORT_DB=$(BUILD)/$$stage.odb $(OPENROAD) $(FLOW)/report_hold_cells.tcl || exit 1; \
 	done
+	REPORT_DB=$(BUILD)/17_final.odb HOLD_CELLS_MAX_TOTAL=3000 HOLD_CELLS_MAX_SCAN=300 \
+		$(OPENROAD) $(FLOW)/report_hold_cells.tcl
 
 # Hold cells that the final timing no longer needs
 .PHONY: hold-surplus

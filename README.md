@@ -110,7 +110,11 @@ what it does not measure, and each has a negative test that is seen to fail.
 `make signoff` also writes two reports for the run record: the worst paths
 and the global-route congestion (`make run-excerpt`, `flow/run_excerpt.py`),
 and the hold cells by endpoint class after each stage that adds them
-(`make hold-cells`, `flow/report_hold_cells.tcl`).
+(`make hold-cells`, `flow/report_hold_cells.tcl`). That report also counts
+each cell under every class it reaches and lists the endpoints behind the
+cells (`hold_endpoints_<stage>.txt`). On the final database it fails above
+3,000 hold cells or 300 on scan links: r10's database (4,362 and 2,200)
+fails it, trial c3's (2,668 and 277) passes.
 
 The block is flat, so there is no flat-timing script across a hierarchy:
 `signoff`'s own timing is already flat.
