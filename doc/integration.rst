@@ -13,13 +13,12 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final database into
-``build/flow/views/``. The LEF and the two Liberty files of the signing run
-are committed under ``views/``. Each opens with a comment line that names
-its generator and the run (``make views RUN=name``, and ``make signoff``
-passes ``RUN`` on). That line is the only one a second run of the same
-database changes. Sign-off compares the committed files with those of every
-whole run, and the committed files are r10's. The GDS, the netlist and
-the SPEF are not committed.
+``build/flow/views/``. The LEF, the two Liberty files and the scan chain
+table of the signing run are committed under ``views/``. Each opens with a
+comment line that names its generator and the content key of the final
+stage, which follows from the sources alone, so every build of one commit
+writes the same files. Sign-off compares the committed files with those of
+every whole run. The GDS, the netlist and the SPEF are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +52,10 @@ the SPEF are not committed.
      - the flow's script made to run on its own, which reads the database
        named by ``SLICE_DB`` and writes ``slice_sites.tsv`` and
        ``slices.odb`` where it runs
+   * - Scan chain table
+     - ``srsa_scan.tsv``
+     - each chain's ports and length, and its flops in shift order with
+       their clock and polarity, committed
 
 A timing model written with both corners loaded takes the slow
 clock-to-output into the fast view as well, which would hide hold misses at
@@ -68,6 +71,8 @@ the plan, loads each model in OpenSTA inside a top netlist of one instance
 and compares every port with the block's own timing at the same corner, and
 runs the slice placement script from a folder that holds only the script
 and the final database, where it must reproduce the flow's slice sites.
+It also traces every chain in the netlist view from its ``scan_in`` port and
+compares the scan chain table row by row.
 ``make read-views-negative`` shows each of these checks failing on a damaged
 copy. On r10's final database all 17 checks pass.
 
@@ -482,3 +487,14 @@ Tie ``test_mode`` and ``scan_en`` low in functional use. In scan test,
 ``test_mode`` high puts the ring logic on ``clk`` and bypasses the reset
 synchronizers, and the 16 chains shift from ``scan_in`` to ``scan_out`` at up
 to 100 MHz.
+
+The chain order follows the block's clock tree, since the flow stitches the
+chains again by clock leaf net once the tree is built, so it changes with
+every release. Take it from ``views/srsa_scan.tsv`` of the same release,
+never from an earlier one. Each chain has one row per flop in shift order
+(position 0 is next to ``scan_in``) and a last row for its ``scan_out``
+port. The ``inverted`` column gives the polarity at the flop's SI pin, or
+at the port, against the value driven into ``scan_in``. Every SDFH flop
+passes its inverse on through QN, so the polarity alternates along a
+chain. The 189 flops of the ring node form one stretch inside one chain and
+are entered and left through an AND with ``test_mode``.
