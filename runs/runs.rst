@@ -152,7 +152,7 @@ not reached, so the figure does not exist yet.
      - 6,171
      - r11_rebuild.rst
    * - c3
-     - fe54121 (branch scan-restitch)
+     - fe54121 (branch scan-restitch, not landed)
      - ``make signoff`` from the placement of a clean build at 19c0eaf, scan chains stitched again by clock leaf net; failed only ``rebuilt`` (r10's views) and ``record`` (cell area)
      - +14.1
      - 0
