@@ -51,6 +51,20 @@ if {$setup < 0 || $hold < 1e-12 * $hold_margin} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
 
+    # Hold is timed on the extracted parasitics before the incremental
+    # route puts estimates in their place. On those estimates repair_timing
+    # read trial t1's one miss, an SRAM input at -0.1 ps, as +9.4 ps and
+    # added nothing, so each endpoint under the margin gets a delay cell of
+    # its own at the pin.
+    set short {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+        lappend short [list [$path pin] [expr {1e12 * [$path slack]}]]
+    }
+    set short [lmap entry $short {
+        set setup_path [lindex [find_timing_paths -path_delay max -to [lindex $entry 0]] 0]
+        lappend entry [expr {$setup_path eq "" ? 1e6 : 1e12 * [$setup_path slack]}]
+    }]
+
     # The repair estimates new wires from the global routes, while the
     # extracted parasitics stay on the nets that it does not touch. The
     # layers are those of the first route. Left at their defaults, the
@@ -63,7 +77,35 @@ if {$setup < 0 || $hold < 1e-12 * $hold_margin} {
     if {$mode eq "func"} {
         repair_timing -setup -setup_margin 0 -repair_tns 100
     }
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $kept_setup -max_buffer_percent 2
+
+    # The delay cell's FF delay at a light load covers one and a half times
+    # the shortfall. Its SS delay, about three times that, must leave the
+    # kept setup.
+    set delay_cells {HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 15 HB3xp67_ASAP7_75t_L 21 HB4xp67_ASAP7_75t_L 28}
+    set added 0
+    foreach entry $short {
+        lassign $entry pin slack setup_slack
+        set pin_name [get_full_name $pin]
+        set need [expr {1.5 * ($hold_margin - $slack)}]
+        set cell ""
+        foreach {master delay} $delay_cells {
+            if {$delay >= $need} {
+                set cell $master
+                break
+            }
+        }
+        if {$cell eq "" || $setup_slack < $kept_setup + 3 * $delay || [catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} {
+            utl::warn FLW 147 [format "%s: hold %.1f ps, setup %.1f ps, no delay cell fits" $pin_name $slack $setup_slack]
+            continue
+        }
+        set box [$db_pin getBBox]
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_${mode}_$added \
+            -net_name eco_hold_net_${mode}_$added \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+        utl::info FLW 148 [format "%s: hold %.1f ps, setup %.1f ps, %s added" $pin_name $slack $setup_slack $cell]
+        incr added
+    }
 
     # Only new and resized cells move. A resized cell kept locked in place
     # would overlap its neighbour.
