@@ -111,7 +111,8 @@ what it does not measure, and each has a negative test that is seen to fail.
 | Scan shift through all 16 chains of the final netlist | `tb/scan/run_scan.sh` | `scan-sim`, `scan-sim-negative` |
 | Four-state RTL run, no control output unknown after reset | `tb/xprop/run_xprop.sh` | `xprop`, `xprop-negative` |
 | Floorplan and scan targets on the placed database (CI) | `flow/check_floorplan.tcl` | `check-floorplan` |
-| Hand-off views read as the top level reads them: LEF against the plan, Liberty against the block's timing, slice script on its own | `tests/views/read_views.sh` | `read-views`, `read-views-negative` |
+| Hand-off views read as the top level reads them: LEF against the plan, Liberty against the block's timing, slice script on its own, scan chain table against the netlist | `tests/views/read_views.sh` | `read-views`, `read-views-negative` |
+| Hold cells, at most 3,000 and 300 on scan links (release 1.1 goal) | `flow/report_hold_cells.tcl` | `hold-cells` |
 
 `make signoff` also writes two reports for the run record: the worst paths
 and the global-route congestion (`make run-excerpt`, `flow/run_excerpt.py`),
@@ -136,7 +137,7 @@ The block is flat, so there is no flat-timing script across a hierarchy:
 | `tb/` | Self-checking SystemVerilog testbench, scan and four-state simulations |
 | `flow/` | Constraints by mode, ORFS settings, our own stage scripts |
 | `signoff/` | Sign-off configuration and the specification's limits |
-| `views/` | LEF and Liberty of the signing run, for the top level |
+| `views/` | LEF, Liberty and scan chain table of the signing run, for the top level |
 | `runs/` | Run table, run records, report excerpts, layout pictures |
 
 ## Tools
