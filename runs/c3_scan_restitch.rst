@@ -3,9 +3,10 @@ Trial c3: scan chains stitched again by clock leaf net
 
 The trial ran on branch ``scan-restitch`` (fe54121), which did not land.
 The change was written again on main as ``flow/scan_restitch.tcl`` (commit
-7200fef) to the description below, and on r10's tree database that script
-gives 16 chains of 333 to 339 flops with 596 links across leaf nets, against
-c3's 334 to 338 and 595. Release 1.1 carries it.
+7200fef) to the description below. From r10's placement, in trial t1
+(``runs/t1_eco_hold.rst``), it gave 16 chains of 333 to 339 flops with 596
+links across leaf nets, against c3's 334 to 338 and 595. Release 1.1
+carries it.
 
 In r10, 4,362 hold cells (9.8% of the cells) sat in the final database, and
 2,200 of them on scan links. ``flow/scan_stitch.tcl`` stitches the 16 chains
