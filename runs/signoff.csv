@@ -1,17 +1,17 @@
 name,figure,value
 srsa,bench_report_latency_cycles,2785
 srsa,bench_user_interval_cycles,4812
-srsa,cell_area_um2,6171.25
+srsa,cell_area_um2,6001.99
 srsa,core_area_um2,31063.1
 srsa,die_area_um2,31866
 srsa,die_aspect_ratio,1.60284
 srsa,excepted_endpoints,168
 srsa,exceptions,14
-srsa,hold_slack_ns,0.005562
+srsa,hold_slack_ns,0.008913
 srsa,max_delays_ns,0.941
 srsa,period_ns,0.941
-srsa,power_mw,57.0897
-srsa,setup_slack_ns,0.013154
+srsa,power_mw,57.0142
+srsa,setup_slack_ns,0.015668
 srsa,synth_cells,37884
-srsa,timed_endpoints,29585
-srsa,wire_length_um,296917
+srsa,timed_endpoints,29587
+srsa,wire_length_um,293895
