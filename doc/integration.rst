@@ -3,11 +3,11 @@ Pielinen-SRSA integration notes
 
 These notes are for the radio unit's top-level team. The chip carries two
 copies of ``srsa``, one per carrier, and nothing in the block is particular
-to a copy. The figures are those of run r10 unless a section names another.
-Run r10 is ``make signoff SIGNOFF_FLAGS=--record RUN=r10`` on a clean
-checkout at commit b2ca101. Its sign-off run was repeated at commit d7496db
-on the same build once the run's views had been committed, so both passes
-signed off the same final database.
+to a copy. The figures are those of run r13 unless a section names another.
+Run r13 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+commit 19fd8d5, from an empty build folder with 8 threads. Its views name
+the final stage's content key 3a28f2312c5d5b33c5bb636c89b79ccb in their
+first line.
 
 Hand-off views
 --------------
@@ -74,7 +74,8 @@ and the final database, where it must reproduce the flow's slice sites.
 It also traces every chain in the netlist view from its ``scan_in`` port and
 compares the scan chain table row by row.
 ``make read-views-negative`` shows each of these checks failing on a damaged
-copy. On r10's final database all 17 checks pass.
+copy. On r13's final database all 19 checks pass, among them the two on the
+scan chain table, ``scan_ports`` and ``scan_order``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -84,9 +85,9 @@ arrival A, which is the SDC's input delay D after the clock arrival L at the
 SDC's reference register, the model's setup requirement is T - U - A - S,
 with T the period, U the setup uncertainty and S the block's setup slack
 timed without derates. For ``s_axis_tvalid`` at SS that is 941 - 28 -
-(369.1 + 376) - 358.7 = -190.8 ps, the model's figure. Setup and hold agree
-with the block's timing within 0.01 ps at both corners. The rest differs as
-follows, by port group.
+(368.855 + 376) - 359.578 = -191.433 ps, the model's figure. Setup and hold
+agree with the block's timing within 0.01 ps at both corners. The rest
+differs as follows, by port group.
 
 .. list-table::
    :header-rows: 1
@@ -96,26 +97,26 @@ follows, by port group.
      - FF
      - At the top
    * - Setup slack that the derates take at the inputs
-     - up to 44 to 60 ps
+     - up to 44 to 57 ps
      - up to 25 to 29 ps
      - keep it as margin, since a top derate does not reach the model's
        checks
    * - Hold slack that the derates take at the inputs
-     - up to 42 to 53 ps
-     - up to 22 to 27 ps
+     - up to 42 to 49 ps
+     - up to 22 to 26 ps
      - as above
    * - Clock to output against the block's latest arrival
-     - +7.7 to +9.1 ps on ``clk`` outputs, up to +49 ps on the ring
-     - +3.6 to +3.9 ps, up to +21 ps on the ring
+     - +7.7 to +9.6 ps on ``clk`` outputs, up to +49 ps on the ring
+     - +3.6 to +4.2 ps, up to +21 ps on the ring
      - conservative for setup
    * - Earliest output arrival before the latest
-     - up to 33 ps on ``clk`` outputs, 169 ps on the ring
-     - up to 15 ps, 58 ps on the ring
+     - up to 39 ps on ``clk`` outputs, 148 ps on the ring
+     - up to 15 ps, 50 ps on the ring
      - the model has the latest arrival only, so hold at the receiving
        registers needs this much more
    * - Derates' addition to clock to output
-     - up to 24 to 62 ps
-     - up to 14 to 29 ps
+     - up to 25 to 59 ps
+     - up to 14 to 28 ps
      - as for the inputs
 
 ``rst_n`` and ``ring_rst_n`` appear as setup checks against both clocks. The
@@ -133,11 +134,12 @@ figures above hold with the clocks propagated to the block's clock pins.
 Hold at the top
 ~~~~~~~~~~~~~~~
 
-The block's worst hold slack is +5.6 ps at FF in r10, in the functional and
+The block's worst hold slack is +8.9 ps at FF in r13, in the functional and
 the shift mode alike. Timed flat at a top, hold inside a block can read 4 to
-6 ps worse than it does on the block alone, which is as much as that
-margin. We therefore advise the top to time the two instances flat, with
-both netlists and their SPEF, and not to rely on the models alone for hold.
+6 ps worse than it does on the block alone, which would leave as little as
+3 ps of that margin. We therefore advise the top to time the two instances
+flat, with both netlists and their SPEF, and not to rely on the models alone
+for hold.
 
 Clocks and resets
 -----------------
@@ -155,7 +157,7 @@ and the report stream 471 ps inside after 470 ps outside. The ring ports have
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block's trees start at its clock pins. In r10, our clock check
+The block's trees start at its clock pins. In r13, our clock check
 measured the arrival of the late rising edge at the registers on sign-off's
 parasitics, with the SDC's derates. The models carry their own figures, without
 derates, as the clock pins' clock tree path.
@@ -174,41 +176,41 @@ derates, as the clock pins' clock tree path.
    * - ``clk``
      - SS
      - 5,190
-     - 379.9 ps
-     - 407.5 ps
-     - 427.1 ps
-     - 47.2 ps
-     - 320.3, 388.5 ps
+     - 384.5 ps
+     - 406.3 ps
+     - 426.7 ps
+     - 42.1 ps
+     - 314.2, 388.0 ps
    * - ``clk``
      - FF
      - 5,190
-     - 219.0 ps
-     - 235.9 ps
-     - 245.8 ps
-     - 26.8 ps
-     - 191.2, 226.3 ps
+     - 219.4 ps
+     - 235.0 ps
+     - 245.9 ps
+     - 26.5 ps
+     - 188.8, 226.5 ps
    * - ``ring_clk``
      - SS
      - 195
-     - 209.6 ps
-     - 230.3 ps
-     - 258.5 ps
-     - 48.9 ps
-     - 167.5, 226.1 ps
+     - 208.4 ps
+     - 229.1 ps
+     - 257.0 ps
+     - 48.6 ps
+     - 166.9, 225.0 ps
    * - ``ring_clk``
      - FF
      - 195
-     - 116.6 ps
-     - 128.4 ps
-     - 143.1 ps
-     - 26.6 ps
-     - 96.9, 127.9 ps
+     - 115.9 ps
+     - 127.8 ps
+     - 142.3 ps
+     - 26.4 ps
+     - 96.6, 127.2 ps
 
 The two instances are identical, so the chip's tree balances them by giving
 both clock pins the same arrival. The port budgets are counted from the
 clock arrival at the SDC's reference register (``-reference_pin``). That
-arrival is 369.1 ps after the pin at SS and 216.5 ps at FF, on the late edge
-and without derates (354.2 and 209.7 ps on the early edge). The top's
+arrival is 368.9 ps after the pin at SS and 214.1 ps at FF, on the late edge
+and without derates (352.2 and 206.6 ps on the early edge). The top's
 registers that face a block's stream ports should be clocked that much after
 the pin arrival. The skew among the block's own registers stays inside the
 block and is already in its timing. The ring ports have 4.5 ns on each side,
@@ -232,7 +234,7 @@ the 0.048 um tracks of their layer. The table is written from the LEF by
 doc/integration.rst``). Along the edge means up from the south-west corner
 on the west and east edges and east from it on the south edge.
 
-.. pin table: written by doc/pin_table.py from the LEF of run r10
+.. pin table: written by doc/pin_table.py from the LEF of run r13
 
 .. list-table::
    :header-rows: 1
@@ -387,9 +389,9 @@ on the west and east edges and east from it on the south edge.
 Keep-out
 ~~~~~~~~
 
-The LEF of r10 obstructs every metal layer, M1 to M9, from the south-west
-corner to 226.0 x 140.684 um, the extent of what the block draws. Only a
-strip of 0.316 um along the north edge is open. The top therefore routes
+The LEF of r13 obstructs every metal layer, M1 to M9, from the south-west
+corner to 226.0 x 140.729 um, the extent of what the block draws. Only a
+strip of 0.271 um along the north edge is open. The top therefore routes
 nothing across the block, and its wires end at the outline. It reaches a
 signal pin on the pin's own layer and track from outside, straight in, which
 is the layer's preferred direction on every edge (M4 east-west, M5
@@ -431,7 +433,7 @@ anything at the layers' spacing.
 SRAM layout
 -----------
 
-In r10, ``srsa.gds`` places the eight SRAMs as references to an empty cell
+In r13, ``srsa.gds`` places the eight SRAMs as references to an empty cell
 named ``fakeram_256x128``, because the SRAM views that the block was built
 with have no layout. Banks 1, 3, 5 and 7 are placed in R0 and banks 0, 2,
 4 and 6 in MY, all with their origin at y = 55.824 um. When the top streams
@@ -446,7 +448,7 @@ Power and IR drop
 
 Sign-off measures power at TT in the functional mode, on the bench's
 workload with both clocks at their sign-off periods. The SRAMs' part is an
-estimate. Their model is typical only and gives 24.0 mW at the workload's
+estimate. Their model is typical only and gives 23.95 mW at the workload's
 activity, and sign-off adds 2.5 mW for each SRAM (20.0 mW in all) so that the
 static drop is taken with every SRAM at full access. The total and the drops
 below include that addition.
@@ -455,29 +457,29 @@ below include that addition.
    :header-rows: 1
 
    * - Figure
-     - r10
+     - r13
      - Notes
    * - Power at the bench's workload, TT
-     - 57.1 mW
+     - 57.01 mW
      - the whole block
    * - SRAMs
-     - 44.0 mW
-     - estimate, 24.0 mW from the typical-only SRAM model and 20.0 mW
+     - 43.95 mW
+     - estimate, 23.95 mW from the typical-only SRAM model and 20.0 mW
        added for full access
    * - Standard cells
-     - 13.1 mW
-     - clock tree 3.8 mW, registers 3.6 mW, other logic 5.7 mW
+     - 13.06 mW
+     - clock tree 3.76 mW, registers 3.62 mW, other logic 5.68 mW
    * - Static IR drop, VDD
-     - 0.43% (2.98 mV)
+     - 0.39% (2.72 mV)
      - sign-off's static analysis at 0.7 V with ideal supplies at the 21 M9
        straps, against the 3% limit per rail
    * - Static IR drop, VSS
-     - 0.62% (4.37 mV)
+     - 0.59% (4.11 mV)
      - as above
 
 The drop in the chip's grid down to the block's M9 pins adds to the block's
-own, so the chip's grid may take the rest of the 3%. That is 2.57% (18.0 mV)
-on VDD and 2.38% (16.6 mV) on VSS at each instance, with both instances
+own, so the chip's grid may take the rest of the 3%. That is 2.61% (18.3 mV)
+on VDD and 2.41% (16.9 mV) on VSS at each instance, with both instances
 drawing at once.
 
 Test
