@@ -231,7 +231,7 @@ Pins by edge
 Signal pins are 0.024 um wide and reach 0.084 um into the block, centred on
 the 0.048 um tracks of their layer. The table is written from the LEF by
 ``doc/pin_table.py`` (``python3 doc/pin_table.py build/flow/views/srsa.lef
-doc/integration.rst``). Along the edge means up from the south-west corner
+doc/integration.rst r13``, naming the run). Along the edge means up from the south-west corner
 on the west and east edges and east from it on the south edge.
 
 .. pin table: written by doc/pin_table.py from the LEF of run r13

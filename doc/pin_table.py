@@ -1,8 +1,9 @@
 """Writes the pin table of the integration notes from the block's LEF.
 
-    python3 doc/pin_table.py build/flow/views/srsa.lef doc/integration.rst
+    python3 doc/pin_table.py build/flow/views/srsa.lef doc/integration.rst RUN
 
-The table replaces the lines between the two marker comments in the notes.
+The table replaces the lines between the two marker comments in the notes,
+and the first marker names the run whose LEF it was (RUN, such as r13).
 Pins are listed along each edge, west and east from the bottom up and south
 from west to east, one row for each run of pins of one port.
 """
@@ -98,9 +99,7 @@ def rows(pins):
     return table
 
 
-def render(lef_text):
-    header = re.match(r"# srsa\.lef: written by .*, run (\S+)", lef_text)
-    run = header.group(1) if header else "unnamed"
+def render(lef_text, run):
     lines = [BEGIN + f" of run {run}", "", ".. list-table::", "   :header-rows: 1", "",
              "   * - Edge", "     - Layer", "     - Port", "     - Bits", "     - Pins", "     - Along the edge (um)"]
     for edge, layer, ports, bit_range, count, start, stop in rows(read_pins(lef_text)):
@@ -111,11 +110,11 @@ def render(lef_text):
 
 
 def main():
-    lef, notes = Path(sys.argv[1]), Path(sys.argv[2])
+    lef, notes, run = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
     text = notes.read_text().splitlines()
     begin = next(index for index, line in enumerate(text) if line.startswith(BEGIN))
     end = text.index(END)
-    text[begin:end + 1] = render(lef.read_text())
+    text[begin:end + 1] = render(lef.read_text(), run)
     notes.write_text("\n".join(text) + "\n")
 
 
