@@ -156,10 +156,10 @@ make place         # synthesis and our stages through detailed placement
 make early         # signoff --early on the placed database
 make gds           # the whole flow to build/flow/srsa_final.gds
 make views         # hand-off views in build/flow/views: GDS, LEF, Liberty at SS and FF,
-                   # netlist, SPEF, SDC by mode, slice placement script (RUN=name heads them)
+                   # netlist, SPEF, SDC by mode, slice placement script, scan chain table
 make read-views    # the views read as the top level reads them
 make signoff       # from a clean checkout: flow to the GDS, views, signoff, own checks;
-                   # build/summary/summary.txt lists each step with its time (RUN=name as above)
+                   # build/summary/summary.txt lists each step with its time (RUN=name labels the run excerpt)
 make signoff SIGNOFF_FLAGS=--record   # the same, and renews runs/signoff.csv
 ```
 
