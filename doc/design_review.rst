@@ -69,7 +69,10 @@ column says what has been run on the current design.
        sign-off's parasitics (``make check-clocks``). After the tree the
        SRAM inputs hold with 17.5 ps to spare at FF and no delay cell in
        front of them (``make sram-hold``); sign-off hold at FF passes in
-       both modes (+5.6 ps)
+       both modes (+5.6 ps). In r13 (release 1.1) the leads were 25.9 to
+       51.4 ps at SS and 12.3 to 25.0 ps at FF, and the ECO stage put one
+       delay cell before bank 2's ``we_in`` (-0.1 ps on the routed
+       database); sign-off hold at FF +8.9 ps
    * - R5
      - medium
      - M6 and M8 both run horizontally, so short M7 straps where they met
@@ -79,7 +82,7 @@ column says what has been run on the current design.
      - ``check_power_grid`` on VDD and VSS in the flow (CI), then sign-off
        grid and ir with 2.5 mW per SRAM.
      - passes: sign-off grid, and ir at 0.43% (VDD) and 0.62% (VSS) static
-       drop with 2.5 mW per SRAM (r10)
+       drop with 2.5 mW per SRAM (r10); 0.39% and 0.59% in r13
    * - R6
      - medium
      - The sticky framing-error bit lived in the core, so a W1C came back
@@ -150,7 +153,8 @@ column says what has been run on the current design.
      - Sign-off hold in mode ``shift`` at the fast corner.
      - closed in r10: sign-off hold in mode ``shift`` passes at SS and FF
        (+5.6 ps at FF), with every stage after the shift stage timing and
-       repairing shift too (shift hold at FF 15.0 ps after global route)
+       repairing shift too (shift hold at FF 15.0 ps after global route).
+       r13: +8.9 ps at FF in shift, 15.0 ps after global route
    * - R12
      - medium
      - After software had cleared the framing error, a ring reset alone

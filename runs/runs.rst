@@ -161,3 +161,23 @@ not reached, so the figure does not exist yet.
      - 0 beyond stock
      - 6,001
      - c3_scan_restitch.rst
+   * - t1
+     - 7200fef
+     - ``make signoff RUN=t1`` from r10's placement, leaf-net stitch on main and ECO hold margin 6 ps; stopped in the ECO stage's route once r12 had reached the same routed database
+     - +21.8 (ECO stage, routed)
+     - 0
+     - -0.1 (ECO stage, routed, FF)
+     - 0
+     - not run
+     - n/r
+     - t1_eco_hold.rst
+   * - r12
+     - 66527f3, ECO stage on at 442417f
+     - ``make signoff --record`` from an empty build; failed only ``rebuilt`` (release 1.0's views), its views committed in 19fd8d5
+     - +15.7
+     - 0
+     - +8.9 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,002
+     - r13_make_signoff.rst
