@@ -5,7 +5,7 @@ These notes are for the radio unit's top-level team. The chip carries two
 copies of ``srsa``, one per carrier, and nothing in the block is particular
 to a copy. The figures are those of run r13 unless a section names another.
 Run r13 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
-commit 19fd8d5, from an empty build folder with 8 threads. Its views name
+commit d131200, from an empty build folder with 8 threads. Its views name
 the final stage's content key 3a28f2312c5d5b33c5bb636c89b79ccb in their
 first line.
 

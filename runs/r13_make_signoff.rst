@@ -2,13 +2,14 @@ r13: make signoff for release 1.1, scan chains by clock leaf net
 ================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
-19fd8d5 with an empty build folder, 8 threads and no run label. The flow
-took @FLOWMIN@ minutes to the GDS. Routing ended with no router marker, and
-the ECO stage added one delay cell in the functional mode and found nothing
+d131200 with an empty build folder, 8 threads and no run label. The flow
+took 91 minutes to the GDS (5,447 s), and the whole ``make signoff`` 125
+minutes (02:36 to 04:41 UTC). Routing ended with no router marker, and the
+ECO stage added one delay cell in the functional mode and found nothing
 to repair in shift::
 
-    @GDSLINE@
-    @SIGNOFFLINE@
+    gds                done      5447 s  func: setup 21.8 ps, hold -0.1 ps (-0.1 at FF); ECO applied, then setup 20.8 ps, hold 8.9 ps (8.9 at FF) shift: setup 3529.8 ps, hold 8.8 ps (8.8 at FF); ECO not needed
+    sign-off-run       done       783 s  SIGNOFF PASS srsa: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Every own step passed, with every negative test. The verdict lines are in
 ``runs/r13_signoff_excerpt.txt``, the own steps' lines in
@@ -18,19 +19,25 @@ on r13's build after the run) and the layout picture in
 ``runs/r13_final.png``. ``signoff run signoff/srsa.toml --release`` on the
 same build then gave::
 
-    @RELEASELINE@
+    SIGNOFF PASS srsa: 30 passed; not applicable: frozen, antenna, levels, faults
 
 How the run came about
 ----------------------
 
-Run r12 was the same command from an empty build at 66527f3. It stopped
-once routing had finished, took the ECO fix of trial t1
+Run r12 was the same command from an empty build at 66527f3. It stopped once
+routing had finished, took the ECO fix of trial t1
 (``runs/t1_eco_hold.rst``, commit 442417f) and went on from the ECO stage.
 Its sign-off failed only ``rebuilt``, since ``views/`` still held release
 1.0's files and no scan chain table. Its views, headed with the final
 stage's content key 3a28f2312c5d5b33c5bb636c89b79ccb, and its
-``runs/signoff.csv`` were committed in 19fd8d5, which changes nothing that the
-flow reads, so r13 built the same key from nothing. @REPEAT@
+``runs/signoff.csv`` were committed in 19fd8d5. The commits from there to
+d131200 change only documents and ``doc/pin_table.py``, which the flow does
+not read, so r13 had to build the same key from nothing. It did: r13's final
+stage has that key, its LEF, both Liberty files and its scan chain table are
+the same bytes as the committed ones (``cmp``), ``--record`` wrote
+``runs/signoff.csv`` again without a change, and the GDS is 58,265,364 bytes
+in both runs. The figures below were read on r13's reports and are r12's to
+the last digit.
 
 What changed from r10
 ---------------------
@@ -99,6 +106,20 @@ hold cells after the tree (99 on scan links), 2,186 after the shift stage
 and 2,669 after global route, which added 193 on scan links at its 15 ps
 margin. The final database keeps 292 on scan links, against the goal's 300.
 
+After ``make signoff``, ``flow/report_hold_surplus.tcl`` and
+``flow/report_scan_links.tcl`` (the scripts of ``make hold-surplus`` and
+``make scan-links``, which ``make signoff`` does not run) were run on r13's
+final database with their reports written outside the build folder:
+``runs/r13_hold_surplus.txt`` and ``runs/r13_scan_links.txt``. Of the 2,670
+cells, 793 would each keep 15 ps of hold slack without their own delay, and
+taken together by room 442 of them (45.1 um2) could go, against r10's 881
+and 472: 253 of the 442 sit on the ring node's data inputs and 182 between
+registers, and only 4 on scan links. These are upper bounds from a reading
+of the timing, not a tried removal. The scan links now join 4,599 pairs of
+flops on one leaf net, and 156 links between gated branches hold 121 of the
+292 link cells; a second leaf-net stitch of the final database would save
+an estimated 5 cells, so the order is as good as the method gives.
+
 Before and after
 ----------------
 
@@ -110,7 +131,7 @@ Before and after
      - r13 (release 1.1)
    * - Verdict
      - PASS
-     - @VERDICT@
+     - PASS
    * - Setup, func, SS, TT, FF
      - +13.2, +158.6, +235.8 ps
      - +15.7, +160.7, +239.9 ps
@@ -188,10 +209,11 @@ Not checked, and open
   branches. The ring node's 1,397 data cells and the 940 that also serve its
   SI links come from ``ring_clk``'s 200 ps hold uncertainty and were not
   reduced.
+- The up to 442 hold cells (45.1 um2) that the surplus report reads as
+  removable were not taken out: the reading times each cell alone, and no
+  removal was tried and timed again.
 - The 20 to 38 register-to-register cells that the leaf-net order adds
   (``runs/c3_hold_classes.rst``) were left in place.
-- ``make hold-surplus`` and ``make scan-links`` are not part of ``make
-  signoff`` and were not run on r13.
 - Sign-off's equivalence check compares with ``scan_en`` at 0 and leaves
   ``scan_out`` out, so only ``scan-sim`` and the scan table's reading show
   that the chains shift. No capture or fault run was made.

@@ -181,3 +181,13 @@ not reached, so the figure does not exist yet.
      - 0 beyond stock
      - 6,002
      - r13_make_signoff.rst
+   * - r13
+     - d131200
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build with no run label: ``SIGNOFF PASS`` (29), every own step and negative test passing; then ``signoff run --release`` on the same build: ``SIGNOFF PASS`` (30). Release 1.1
+     - +15.7
+     - 0
+     - +8.9 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,002
+     - r13_make_signoff.rst, release_1.1.txt

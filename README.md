@@ -5,63 +5,113 @@ It takes the beamspace spectra of one user terminal's four transmit ports,
 keeps each port's four strongest beams, correlates every candidate pair across
 ports, and reports on a 64-bit AXI4-Stream the largest set of ports and beams
 that can serve the user together. It is a flat ASAP7 block at 1.0625 GHz
-(941 ps) with eight `fakeram_256x128` SRAMs and about 44,600 placed cells,
+(941 ps) with eight `fakeram_256x128` SRAMs and about 42,900 placed cells,
 configured over the radio unit's register ring.
 
-![Routed layout, run r10](runs/r10_final.png)
+![Routed layout, run r13](runs/r13_final.png)
 
-The block is **signed off**. `make signoff` from a clean checkout builds it
-to the GDS, writes the hand-off views and runs `signoff` in both modes at
-every corner, then our own scripts. Run r10 built the database at commit
-b2ca101. Its views were then committed, and `make signoff` at d7496db,
-which found every flow step current on the same build, gave
-`SIGNOFF PASS` (29 checks passed, none failed) with every own script and
-negative test passing. `signoff/pending` lists no open item.
+The block is **signed off**, as release 1.1. `make signoff` from a clean
+checkout builds it to the GDS, writes the hand-off views and runs `signoff`
+in both modes at every corner, then our own scripts. Run r13 was
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit d131200 with
+an empty build folder and no run label. It gave `SIGNOFF PASS` (29 checks
+passed, none failed) with every own script and negative test passing, and
+`signoff run signoff/srsa.toml --release` on the same build gave
+`SIGNOFF PASS` (30 passed). `signoff/pending` lists no open item.
 
 ## Targets and results
 
-Measured in run r10 by `signoff` unless the row names one of our scripts.
+Measured in run r13 by `signoff` unless the row names one of our scripts.
+The last five rows are release 1.1's own goals, set in `signoff/srsa.toml`
+(and in `make hold-cells` for the hold cells) so that the release gives no
+margin of release 1.0 (run r10) away.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +13.2 ps (func), +3,547 ps (shift at 10 ns) | yes |
-| Hold at SS, TT and FF | slack >= 0 | func and shift: +11.9 ps at SS, +10.7 ps at TT, +5.6 ps at FF | yes |
+| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +15.7 ps (func), +3,525 ps (shift at 10 ns) | yes |
+| Hold at SS, TT and FF | slack >= 0 | func and shift: +22.1 ps at SS, +17.1 ps at TT, +8.9 ps at FF | yes |
 | Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed | yes |
-| Slew, capacitance | Liberty limits | slew 267.2 ps at SS (limit 320), capacitance 19.2 fF at FF (limit 23.0) | yes |
-| Clock slew at TT, port skew | 60 ps, 5% | 23.7 ps; 14.8 ps skew at the `clk` port registers at SS (limit 47.1) | yes |
-| Clock skew over the `clk` registers (plan) | 60 ps at SS | 47.2 ps at SS, 26.8 ps at FF (`check-clocks`) | yes |
-| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | 20.6 to 42.4 ps at SS, 8.9 to 21.4 ps at FF (`check-clocks`) | yes |
+| Slew, capacitance | Liberty limits | slew 264.9 ps at SS (limit 320), capacitance 19.0 fF at FF (limit 23.0) | yes |
+| Clock slew at TT, port skew | 60 ps, 5% | 24.0 ps; 16.8 ps skew at the `clk` port registers at SS (limit 47.1) | yes |
+| Clock skew over the `clk` registers (plan) | 60 ps at SS | 42.1 ps at SS, 26.5 ps at FF (`check-clocks`) | yes |
+| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | 25.9 to 51.4 ps at SS, 12.3 to 25.0 ps at FF (`check-clocks`) | yes |
 | User interval (bench `workload`) | <= 5,500 cycles | 4,812 | yes |
 | Report latency (all bench runs) | <= 3,400 cycles | 2,809 at most | yes |
-| Placed cells | about 50,000 | 44,608 (`check-final`) | |
-| Utilization (routed, cells, taps, macros over core) | 56% | 56.4% (`check-final`) | yes |
+| Placed cells | about 50,000 | 42,941 (`check-final`) | |
+| Utilization (routed, cells, taps, macros over core) | 56% | 55.9% (`check-final`) | yes |
 | Outline | 226.0 x 141.0 um, 1.6:1 within 0.5% | 226.0 x 141.0 um (1.603) | yes |
 | Edges, layers | stream west, report and ring east, clock and scan south; signals M1 to M7 | as specified (`check-final`) | yes |
-| SLVT share | <= 25% of cells | 13.5% (`check-final`) | yes |
-| Scan | 16 chains within 10 flops | 16 of 335 to 336 (`check-final`), shifted in simulation (`scan-sim`) | yes |
+| SLVT share | <= 25% of cells | 14.0% (`check-final`) | yes |
+| Scan | 16 chains within 10 flops | 16 of 333 to 339 (`check-final`), shifted in simulation (`scan-sim`), ordered by clock leaf net after the tree | yes |
 | Bit slices on site after routing | >= 95% | 99.7% of 2,283 (`check-final`) | yes |
-| Static IR drop | <= 3% per rail | 0.43% VDD, 0.62% VSS | yes |
+| Static IR drop | <= 3% per rail | 0.39% VDD, 0.59% VSS | yes |
 | DRC, LVS, routing | clean | no marker beyond the stock blocks', LVS clean, no router marker | yes |
 | Coverage, mutants | 90% lines and branches | 100% and 100%; mutants 28/30, 16/20 | yes |
-| Power (workload, TT) | | 57.1 mW, 44.0 mW of it in the SRAMs (estimate: the typical-only SRAM view's 24.0 mW and the specification's 2.5 mW for each SRAM) | |
+| Power (workload, TT) | | 57.01 mW, 43.95 mW of it in the SRAMs (estimate: the typical-only SRAM view's share and the specification's 2.5 mW for each SRAM) | |
+| Release 1.1: setup at SS, func | >= +13.2 ps (r10) | +15.7 ps | yes |
+| Release 1.1: hold at FF, func and shift | >= +5.6 ps (r10) | +8.9 ps and +8.9 ps | yes |
+| Release 1.1: hold cells, on scan links | <= 3,000, <= 300 | 2,670, 292 (`hold-cells`) | yes |
+| Release 1.1: cell area | <= 6,050 um2 | 6,002.0 um2 | yes |
+| Release 1.1: workload power | <= 57.09 mW (r10) | 57.01 mW | yes |
 
-The runs are recorded in [runs/](runs/runs.rst), r10 in
-`runs/r10_make_signoff.rst` with its worst paths, congestion and own checks.
+The runs are recorded in [runs/](runs/runs.rst), r13 in
+`runs/r13_make_signoff.rst`, with the before-and-after table against r10, its
+worst paths, congestion and own checks.
 
-What is open: the block carries 4,362 hold cells (9.8% of its cells), more
-than r08's 3,992, although the clock tree now meets its budgets. Half of them
-sit on scan links, most between flops on different gated clock branches, because
-the chains are stitched by location before the tree exists, and the
-release keeps that stitch. Trial c3, on branch `scan-restitch`, stitches the
-chains again by clock leaf net after the tree. It left 2,668 hold cells (277
-on scan links) and 6,001 um2 of cells, with hold at FF +4.0 ps, and passed
-every sign-off check but the two that compare with the release's committed
-views and figures (`runs/c3_scan_restitch.rst`). It is not on main yet.
+What is open, none of it a missed target:
 
-The placed cell count, 44,608, is below the specification's "about 50,000"
-because the frozen RTL synthesises to that size. The worst hold slack at FF
-(+5.6 ps) leaves the top little room, so the integration notes ask for flat
-timing of both instances.
+- The scan-link goal of 300 hold cells is met by 8. Most of the 292 are
+  added at global route on links between gated branches.
+- The ring node keeps 1,397 hold cells on its data inputs, from
+  `ring_clk`'s 200 ps hold uncertainty, which release 1.1 did not touch.
+- About 20 to 38 register-to-register hold cells are new with the leaf-net
+  order, on data paths that it makes faster (`runs/c3_hold_classes.rst`),
+  and were left in place.
+- The placed cell count, 42,941, is below the specification's "about
+  50,000" because `LANES = 2` builds to that size (the plan's Size section).
+- The worst hold slack at FF (+8.9 ps) leaves the top little room, so the
+  integration notes still ask for flat timing of both instances.
+
+## Release 1.1
+
+Release 1.1 is commit d131200, which run r13 built. The commits after it add
+r13's record, this section and document figures, and change nothing that the
+flow or `signoff` reads. On a clean clone of d131200 with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--record` (no run label) built the block in
+91 minutes to the GDS and gave
+
+    SIGNOFF PASS srsa: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with every own script and negative test passing. `signoff run
+signoff/srsa.toml --release` on the same build gave
+
+    SIGNOFF PASS srsa: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The verdict lines are in `runs/release_1.1.txt`. To rebuild release 1.1,
+check out its commit in a clean clone, link `build/` to an empty folder and
+run `make signoff`. The views name the final stage's content key, which
+follows from the sources alone, so the rebuilt views equal the committed ones.
+
+The release's views, written by `make views` in run r13 into
+`build/flow/views/`:
+
+| View | File | Size (bytes) | Committed |
+|---|---|---|---|
+| GDS (SRAMs as empty cells) | `srsa.gds` | 58,265,364 | no |
+| LEF | `srsa.lef` | 55,852 | `views/` |
+| Netlist | `srsa.v` | 5,085,462 | no |
+| Liberty at SS | `srsa_ss.lib` | 262,672 | `views/` |
+| Liberty at FF | `srsa_ff.lib` | 261,590 | `views/` |
+| SPEF | `srsa.spef` | 62,516,094 | no |
+| SDC, functional | `srsa_func.sdc` | 167,216 | no |
+| SDC, scan shift | `srsa_shift.sdc` | 161,799 | no |
+| Slice placement script | `slice_place.tcl` | 7,851 | no |
+| Scan chain table | `srsa_scan.tsv` | 439,076 | `views/` |
+
+`views/` holds the LEF, both Liberty files and the scan chain table as r12
+wrote them (commit 19fd8d5); r13's are the same bytes (`cmp`), and
+`signoff`'s `rebuilt` check compares them too. Their use at the top level is
+described in the integration notes.
 
 ## Release 1.0
 
