@@ -103,8 +103,9 @@ Counted under every class they reach, r13's cells serve register endpoints
 growth of the first-match register class is a change of class for the most
 part, as ``runs/c3_hold_classes.rst`` showed on c3. By stage, r13 had 2,153
 hold cells after the tree (99 on scan links), 2,186 after the shift stage
-and 2,669 after global route, which added 193 on scan links at its 15 ps
-margin. The final database keeps 292 on scan links, against the goal's 300.
+(100) and 2,669 after global route, which added 192 on scan links at its 15
+ps margin. The final database keeps 292 on scan links, against the goal's
+300.
 
 After ``make signoff``, ``flow/report_hold_surplus.tcl`` and
 ``flow/report_scan_links.tcl`` (the scripts of ``make hold-surplus`` and
