@@ -308,7 +308,7 @@ Each report is two 64-bit beats. The second beat carries ``m_axis_tlast``.
    * - ``[46:44]``
      - ``s`` used
    * - ``[47]``
-     - 0
+     - Spread-limited flag (0 in release 1.1)
    * - ``[63:48]``
      - User sequence number
 
@@ -325,6 +325,18 @@ Each report is two 64-bit beats. The second beat carries ``m_axis_tlast``.
 The sequence number counts every user started since the core reset, dropped
 ones too, from 0, modulo 2^16. A gap in the sequence numbers of the reports
 therefore shows a dropped user.
+
+From release 1.2, bit 47 of beat 0 is the spread-limited flag. It is 1 when
+some rank above the reported rank has a valid combination. The best
+combination of that rank must then have failed the spread test. The flag is 0
+otherwise, and bit 47 of beat 1 stays 0. Release 1.1 drives the flag 0. For
+example:
+
+* The all-zero user reports rank 4 with the flag at 0.
+* The user whose every sample is I = Q = 1000 reports rank 1 with the flag at
+  0, because ranks 2 to 4 have no valid combination.
+* A user whose best rank-4 combination fails the spread test at its ``s``,
+  while its best rank-3 combination passes, reports rank 3 with the flag at 1.
 
 Register ring
 -------------

@@ -606,3 +606,80 @@ document alone, and checks every report against those cases and its own
 scoreboard, along with protocol, framing, register and reset behaviour. Its
 runs are listed in the testbench's README, and the ``workload`` run prints the
 two rate figures.
+
+Late changes
+------------
+
+Once a release is frozen, a late functional change is taken as an ECO on its
+routed database. The frozen RTL, constraints and flow stay as they are, so
+``make`` still rebuilds the release and its committed views byte for byte.
+The change to the RTL, the model, the testbench and the case generator is a
+set of patches in ``eco/``, which ``make eco-src`` applies to a copy in
+``build/eco1/src``. The frozen synthesis script turns the patched RTL into
+the netlist that the equivalence check proves the ECO against, and the copy
+carries its own testbench runs, cases and expected reports.
+
+ECO 1, which gives release 1.2, puts the spread-limited flag in report beat
+0 bit 47. ``eco/eco1.tcl`` opens release 1.1's final database and finds what
+it needs by query: the search's ``decide`` and ``~report`` nets at the result
+gate's enable, ``~search_last`` at the step gate's enable, ``~result_valid``
+on bit 46's data gate, and the tie cell behind bit 47's output buffer. It
+removes the tie cell and adds eight cells.
+
+.. list-table:: Cells of ECO 1
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Clock or place
+   * - ``u_search.limited`` (flop), with an inverter, an AND2 and an OA21
+     - ``limited <= ~search_last & (limited | decide & ~report)``
+     - ``clk`` leaf of ``u_search.fail``
+   * - ``u_search.result_limited`` (flop)
+     - ``result_limited <= limited``
+     - leaf of the nearest ``result_clock`` flop
+   * - ``u_report.m_axis_tdata[47]`` (flop), with a NOR2 and an inverter
+     - ``result_valid & result_limited`` into the output buffer
+     - leaf of the nearest ``data_clock`` flop
+
+Each new flop takes the clock and scan enable of its neighbour in the bank
+and follows it in its scan chain, so no chain end moves and the chains stay
+within 333 to 340 flops. Fill is taken out and every start cell is locked,
+so detailed placement moves only the new cells, into free sites next to
+their fan-in and fan-out. The global routes of the 21 touched nets are
+redone incrementally, and ``eco/eco1_groute.tcl`` reports the new registers'
+setup at SS and hold at FF on them.
+
+The detailed route could not be kept to the touched nets. Loaded again,
+release 1.1's routes read about 550 violations in the router, although the
+router's own session ended with none and sign-off's deck passes them. A
+route of the touched nets alone then works on those across the whole die,
+and in three trials it did not converge (run record e1). So
+``eco/eco1_route.tcl`` takes out every signal wire and routes the die again
+from the guides, as the release ECO stage does. The release stages then run
+unchanged on ``build/eco1/flow``: the ECO stage's hold and setup repair on
+extracted parasitics, the final stage's fill, the GDS, the final report and
+the views.
+
+``signoff/srsa_eco1.toml`` includes the same limits and keeps, against
+release 1.1's final database, every kind that a placement change can keep.
+
+.. list-table:: Kinds kept by ECO 1
+   :header-rows: 1
+
+   * - Kind
+     - Why it is kept
+   * - ports, pins, pin order, outline
+     - The top level places and routes to the release 1.1 LEF.
+   * - placement
+     - The start cells keep the timing, the slices and the power grid's
+       loads that release 1.1 signed off.
+   * - clock tree
+     - Its buffers and places set the insertion delays and skew that the
+       integration notes give. Only the three new flops join it.
+
+The ECO's views come from its own final database, as the release's do: GDS,
+LEF, netlist, Liberty at SS and FF, SPEF, SDC by mode and the scan chain
+table. The LEF, both Liberty files and the scan chain table are committed
+under ``views/eco1/`` and compared by ``[[rebuilt]]`` in the ECO's
+configuration.

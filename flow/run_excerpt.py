@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Excerpts for a run record from a build: the worst setup path (func, SS),
-the worst hold path in each mode at FF, and the global-route congestion."""
+the worst hold path in each mode at FF, the global-route congestion and any
+further flow reports named."""
 import argparse
 import re
 import sys
@@ -41,6 +42,9 @@ def main():
     parser.add_argument("run", help="run name, such as r10")
     parser.add_argument("--signoff", default="build/signoff/srsa", help="sign-off output folder")
     parser.add_argument("--flow", default="build/flow", help="flow build folder")
+    parser.add_argument("--congestion-log", default="log/14_groute_func.log",
+                        help="global route log inside the flow folder, or 'none' for a run without one")
+    parser.add_argument("--summary", action="append", default=[], help="a flow report to print whole")
     args = parser.parse_args()
 
     timing = Path(args.signoff) / "timing"
@@ -53,8 +57,15 @@ def main():
         print(f"\n== {title} (slack {slack * 1000:.1f} ps)\n")
         print(block)
 
-    print("\n== Global route congestion (log/14_groute_func.log)\n")
-    print("\n".join(congestion(Path(args.flow) / "log/14_groute_func.log")))
+    if args.congestion_log != "none":
+        print(f"\n== Global route congestion ({args.congestion_log})\n")
+        print("\n".join(congestion(Path(args.flow) / args.congestion_log)))
+    for summary in args.summary:
+        path = Path(args.flow) / summary
+        if not path.is_file():
+            sys.exit(f"{path}: not found")
+        print(f"\n== {summary}\n")
+        print(path.read_text().rstrip())
 
 
 if __name__ == "__main__":

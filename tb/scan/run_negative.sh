@@ -8,7 +8,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=$(realpath -m "${1:-$root/build/flow/srsa_final.v}")
 table=$(realpath -m "${2:-$root/build/flow/scan_chains.tsv}")
-work=$root/build/scan-dev/negative
+work=${SCAN_NEGATIVE_OUT:-$root/build/scan-dev/negative}
 rm -rf "$work"
 mkdir -p "$work"
 

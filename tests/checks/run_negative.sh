@@ -4,7 +4,7 @@ set -eu
 export LC_ALL=C
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/checks-negative
+out=${CHECKS_NEGATIVE_OUT:-$root/build/checks-negative}
 openroad="openroad -no_init -exit -threads 4"
 mutate=$root/tests/checks/mutate.tcl
 

@@ -13,7 +13,7 @@ if [ $# -ne 2 ]; then
 fi
 views=$(cd "$1" && pwd)
 build=$(cd "$2" && pwd)
-out=$root/build/read-views-negative
+out=${READ_VIEWS_NEGATIVE_OUT:-$root/build/read-views-negative}
 read_views=$root/tests/views/read_views.sh
 rm -rf "$out"
 mkdir -p "$out"
