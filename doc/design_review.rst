@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. A second reading of the plan against the
-requirements found four more cases (R10 to R13). Each row gives the failing
+requirements found four more cases (R10 to R13), and ECO 1 two more (R14
+and R15). Each row gives the failing
 case, its severity, the fix, and the test or run that covers it. The status
 column says what has been run on the current design.
 
@@ -178,3 +179,27 @@ column says what has been run on the current design.
      - Bench run ``enable``: ENABLE cleared in user A, B's first beat sent
        instead of A's next, B reported.
      - passes (r03)
+   * - R14
+     - medium
+     - ECO 1 found that release 1.1's stored routes read about 550
+       violations in the detailed router once loaded, though its session
+       ended with none and sign-off passes them. A late change routed on the
+       touched nets alone then never converges, so every ECO on this
+       database reroutes the die (15,979 nets in ECO 1).
+     - ECO 1 routes every signal wire again from the guides, as the release
+       ECO stage does, and its goal of at most 500 rerouted nets stands
+       open in ``signoff/pending``.
+     - Trials e1a to e1d (``runs/e1_eco_route.rst``); ECO 1's sign-off run
+       reads ``nets_rerouted``.
+     - open
+   * - R15
+     - low
+     - ECO 1 puts its three flops into chains 13, 14 and 15, so every flop
+       behind them in those chains moves one place and changes its
+       inversion. Shift patterns written for release 1.1 fail on release
+       1.2.
+     - The scan chain table is a view of each release (``views/eco1/``),
+       and the integration notes name the chains that changed.
+     - ``scan-sim`` of the ECO netlist with its own table; ``read-views``
+       checks the table against the netlist.
+     - see the run record
