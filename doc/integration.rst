@@ -500,3 +500,37 @@ at the port, against the value driven into ``scan_in``. Every SDFH flop
 passes its inverse on through QN, so the polarity alternates along a
 chain. The 189 flops of the ring node form one stretch inside one chain and
 are entered and left through an AND with ``test_mode``.
+
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 adds the spread-limited flag in report beat 0 bit 47 by a
+functional ECO on release 1.1's database. Its views are committed under
+``views/eco1/`` and written by ``make eco`` into ``build/eco1/flow/views/``.
+The figures here are those of the ECO's build on run r13's database (the
+run record names the release run that repeated them).
+
+What changed at the boundary:
+
+- ``m_axis_tdata[47]`` was driven by a tie cell through its output buffer
+  and had no timing arc. It now has a clock-to-output arc from the rising
+  edge of ``clk``, from the new register ``u_report.m_axis_tdata[47]``
+  through the same ``BUFx2`` output buffer. At the Liberty's 2.88 and
+  5.76 fF load points the arc is 514.3 and 522.0 ps (rise) and 509.9 and
+  516.2 ps (fall) at SS, and 289.1 and 292.6 ps (rise) and 289.2 and
+  292.5 ps (fall) at FF. That is 20 ps slower than bit 46 at SS and 11 ps at
+  FF, because the buffer is smaller. The pin's capacitance is 3.075 fF as
+  before.
+- The LEF is the same as release 1.1's apart from its first line, which
+  names the ECO's content key. Pins, their shapes and order, the outline
+  and the obstructions did not change.
+- Every other table value of the Liberty models moved by at most 6.7 ps at
+  SS and 3.0 ps at FF, since the die was routed again (the plan's Late
+  changes section), except the ring outputs (``ring_out_data``, at most
+  11.0 ps at SS and 4.9 ps at FF against their 4.5 ns budget). The models
+  must be read again all the same.
+- Three scan flops joined chains 13, 14 and 15, which now hold 336, 340 and
+  334 flops (333 to 340 over the 16 chains). Every flop after a new one in
+  those chains moves one place and changes its inversion, so shift
+  patterns must be written again from ``views/eco1/srsa_scan.tsv``. The
+  chain ends and the scan ports did not change.
