@@ -467,8 +467,9 @@ eco-views: $(ECO_FLOW)/views/srsa_ss.lib $(ECO_FLOW)/views/srsa_ff.lib $(ECO_FLO
 	cp $(ECO_FLOW)/17_final.spef $(ECO_FLOW)/views/srsa.spef
 	ls -l $(ECO_FLOW)/views
 
-# From an existing release 1.1 database to the ECO's views
-eco: eco-synth $(ECO_FLOW)/report/eco1_groute.txt eco-views
+# From an existing release 1.1 database to the ECO's views. The copy is
+# written again too, since the ECO's sign-off reads it.
+eco: eco-src eco-synth $(ECO_FLOW)/report/eco1_groute.txt eco-views
 
 # As adopt-keys, for the ECO's folder
 .PHONY: eco-adopt-keys
