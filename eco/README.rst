@@ -29,8 +29,9 @@ eco-src``) applies to a copy in ``build/eco1/src``.
    * - ``eco1.tcl``, ``eco1_groute.tcl``, ``eco1_route.tcl``
      - The ECO on the database, the new registers' timing at global route,
        and the detailed route (the plan's Late changes section)
-   * - ``eco1_picture.tcl``
-     - Pictures of the ECO's final layout with the new cells highlighted
+   * - ``eco1_picture.tcl``, ``eco1_picture.py``
+     - Pictures of the ECO's final layout, and of the east edge with the new
+       cells in red (from the final DEF)
    * - ``eco1_tests.mk``
      - The copy's make targets
 
