@@ -507,8 +507,10 @@ Release 1.2 (ECO 1)
 Release 1.2 adds the spread-limited flag in report beat 0 bit 47 by a
 functional ECO on release 1.1's database. Its views are committed under
 ``views/eco1/`` and written by ``make eco`` into ``build/eco1/flow/views/``.
-The figures here are those of the ECO's build on run r13's database (the
-run record names the release run that repeated them).
+The figures here are those of the ECO's database from trial e1d on run r13's
+database, which run r14 signed off (``runs/r14_eco1.rst``). Its views name
+the ECO's final content key 18476ae4374aca6712efcdeb5b1df792 in their first
+line.
 
 What changed at the boundary:
 

@@ -49,7 +49,8 @@ def main():
 
     timing = Path(args.signoff) / "timing"
     print(f"Excerpts of run {args.run}, written by flow/run_excerpt.py from the sign-off")
-    print("timing reports and the global route log. Times in ns.")
+    print("timing reports and the global route log. Times in ns." if args.congestion_log != "none"
+          else "timing reports and the flow reports named below. Times in ns.")
     for title, report in (("Worst setup path, func, SS", timing / "func/SS/setup.rpt"),
                           ("Worst hold path, func, FF", timing / "func/FF/hold.rpt"),
                           ("Worst hold path, shift, FF", timing / "shift/FF/hold.rpt")):

@@ -191,3 +191,23 @@ not reached, so the figure does not exist yet.
      - 0 beyond stock
      - 6,002
      - r13_make_signoff.rst, release_1.1.txt
+   * - e1
+     - f693eca (ECO scripts) on r13's database
+     - ECO 1's detailed route: the 21 touched nets alone did not converge in three trials (e1a to e1c); every signal wire routed again from the guides (e1d) was clean
+     - +14.8 (sign-off of e1d's database)
+     - 0
+     - +9.0 (func and shift, FF)
+     - 0 (e1d)
+     - 0 beyond stock
+     - 6,003
+     - e1_eco_route.rst
+   * - r14
+     - 423d915
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a build holding r13's release 1.1 stages and e1d's ECO stages (no flow stage ran again): release 1.1 ``SIGNOFF PASS`` (28), ECO 1 ``SIGNOFF OPEN`` on ``nets_rerouted``; then ``--release`` on both. Release 1.2
+     - +14.8
+     - 0
+     - +9.0 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,003
+     - r14_eco1.rst, release_1.2.txt

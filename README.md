@@ -8,69 +8,127 @@ that can serve the user together. It is a flat ASAP7 block at 1.0625 GHz
 (941 ps) with eight `fakeram_256x128` SRAMs and about 42,900 placed cells,
 configured over the radio unit's register ring.
 
-![Routed layout, run r13](runs/r13_final.png)
+![Routed layout of release 1.2, run r14](runs/r14_eco1_final.png)
 
-The block is **signed off**, as release 1.1. `make signoff` from a clean
-checkout builds it to the GDS, writes the hand-off views and runs `signoff`
-in both modes at every corner, then our own scripts. Run r13 was
-`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit d131200 with
-an empty build folder and no run label. It gave `SIGNOFF PASS` (29 checks
-passed, none failed) with every own script and negative test passing, and
-`signoff run signoff/srsa.toml --release` on the same build gave
-`SIGNOFF PASS` (30 passed). `signoff/pending` lists no open item.
+The block is at release 1.2, which adds the spread-limited flag in report
+beat 0 bit 47 as a functional ECO on release 1.1's routed database (the
+plan's Late changes section). Release 1.1 is **signed off**. Release 1.2 is
+signed off on every check but one of its own goals: the ECO reroutes 20,723
+nets against the goal's 500, which stands in `signoff/pending`. `make
+signoff` from a clean checkout builds release 1.1 to the GDS with its views,
+runs `signoff` and our own scripts on it, then applies the ECO, writes the
+ECO's views and runs `signoff` and our own scripts on the ECO's database.
 
-## Targets and results
+## Release 1.2
 
-Measured in run r13 by `signoff` unless the row names one of our scripts.
-The last five rows are release 1.1's own goals, set in `signoff/srsa.toml`
-(and in `make hold-cells` for the hold cells) so that the release gives no
-margin of release 1.0 (run r10) away.
+Release 1.2 is commit 423d915, which run r14 judged. The commits after it
+add the ECO's picture scripts, r14's record with the new rows of
+`runs/signoff.csv`, this section and document figures, and change the
+header line of the run excerpt. Apart from the rows that `--record` wrote,
+nothing that a flow stage or `signoff` reads changed. `make signoff SIGNOFF_FLAGS=--record` ran
+on a clean clone of 423d915 whose build folder already held every stage:
+release 1.1's from run r13 (an empty build folder at d131200, whose flow is
+the same, so every key matched), and the ECO's from the ECO's build on r13's
+database by `make eco` at f693eca with the same ECO scripts. No flow stage
+ran again, and the sign-off runs and own scripts ran in full. It gave
+
+    SIGNOFF PASS srsa: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF OPEN srsa_eco1 (not signed off): 28 passed; open: goals; not applicable: lock, antenna, levels, faults, record
+
+with every own script and negative test passing on both databases (that
+clone lay outside the folder of the locked files, so `lock` compared
+nothing). `signoff run --release` on the same build, from a clone of
+423d915 beside the locked files and with r14's `runs/signoff.csv`, gave
+
+    SIGNOFF PASS srsa: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL srsa_eco1 (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+with `lock`, `rebuilt` and `record` passing in both.
+
+The verdict lines are in `runs/release_1.2.txt` and the run record is
+`runs/r14_eco1.rst`. The one open item is ECO 1's goal of at most 500
+rerouted nets: a route of the 21 touched nets alone did not converge in
+three trials (`runs/e1_eco_route.rst`), so the ECO routes every signal wire
+again, as the release ECO stage does.
+
+To rebuild release 1.2, check out its commit in a clean clone, link
+`build/` to an empty folder and run `make signoff`. It builds release 1.1
+first and then the ECO, about 3.5 hours on 8 threads. With a release 1.1
+build present, `make eco` starts from its final database.
+
+ECO 1's views, written by `make eco` into `build/eco1/flow/views/`:
+
+| View | File | Size (bytes) | Committed |
+|---|---|---|---|
+| GDS (SRAMs as empty cells) | `srsa.gds` | 58,314,160 | no |
+| LEF | `srsa.lef` | 55,852 | `views/eco1/` |
+| Netlist | `srsa.v` | 5,086,673 | no |
+| Liberty at SS | `srsa_ss.lib` | 263,844 | `views/eco1/` |
+| Liberty at FF | `srsa_ff.lib` | 262,761 | `views/eco1/` |
+| SPEF | `srsa.spef` | 62,619,758 | no |
+| SDC, functional | `srsa_func.sdc` | 167,216 | no |
+| SDC, scan shift | `srsa_shift.sdc` | 159,795 | no |
+| Slice placement script | `slice_place.tcl` | 7,851 | no |
+| Scan chain table | `srsa_scan.tsv` | 439,304 | `views/eco1/` |
+
+`views/eco1/` holds the LEF, both Liberty files and the scan chain table, and
+the ECO's `rebuilt` check compares them. The integration notes (Release 1.2)
+say what changed at the boundary.
+
+### Targets and results
+
+Measured on the ECO's database in run r14 by `signoff` unless the row names
+one of our scripts. The release 1.1 goals hold on it too, set again in
+`signoff/srsa_eco1.toml` with the ECO's own goals.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +15.7 ps (func), +3,525 ps (shift at 10 ns) | yes |
-| Hold at SS, TT and FF | slack >= 0 | func and shift: +22.1 ps at SS, +17.1 ps at TT, +8.9 ps at FF | yes |
+| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +14.8 ps (func), +3,533 ps (shift at 10 ns) | yes |
+| Hold at SS, TT and FF | slack >= 0 | func and shift: +22.0 ps at SS, +16.4 ps at TT, +9.0 ps at FF | yes |
 | Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed | yes |
-| Slew, capacitance | Liberty limits | slew 264.9 ps at SS (limit 320), capacitance 19.0 fF at FF (limit 23.0) | yes |
-| Clock slew at TT, port skew | 60 ps, 5% | 24.0 ps; 16.8 ps skew at the `clk` port registers at SS (limit 47.1) | yes |
-| Clock skew over the `clk` registers (plan) | 60 ps at SS | 42.1 ps at SS, 26.5 ps at FF (`check-clocks`) | yes |
-| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | 25.9 to 51.4 ps at SS, 12.3 to 25.0 ps at FF (`check-clocks`) | yes |
+| Slew, capacitance | Liberty limits | slew 263.6 ps at SS (limit 320), capacitance 18.9 fF at FF (limit 23.0) | yes |
+| Clock slew at TT, port skew | 60 ps, 5% | 23.2 ps; 15.6 ps skew at the `clk` port registers at SS (limit 47.1) | yes |
+| Clock skew over the `clk` registers (plan) | 60 ps at SS | 41.5 ps at SS, 28.9 ps at FF (`check-clocks`) | yes |
+| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | 23.0 to 51.7 ps at SS, 11.4 to 25.6 ps at FF (`check-clocks`) | yes |
 | User interval (bench `workload`) | <= 5,500 cycles | 4,812 | yes |
 | Report latency (all bench runs) | <= 3,400 cycles | 2,809 at most | yes |
-| Placed cells | about 50,000 | 42,941 (`check-final`) | |
+| Placed cells | about 50,000 | 42,948 | |
 | Utilization (routed, cells, taps, macros over core) | 56% | 55.9% (`check-final`) | yes |
 | Outline | 226.0 x 141.0 um, 1.6:1 within 0.5% | 226.0 x 141.0 um (1.603) | yes |
 | Edges, layers | stream west, report and ring east, clock and scan south; signals M1 to M7 | as specified (`check-final`) | yes |
 | SLVT share | <= 25% of cells | 14.0% (`check-final`) | yes |
-| Scan | 16 chains within 10 flops | 16 of 333 to 339 (`check-final`), shifted in simulation (`scan-sim`), ordered by clock leaf net after the tree | yes |
+| Scan | 16 chains within 10 flops | 16 of 333 to 340 (`check-final`), shifted in simulation (`scan-sim`) | yes |
 | Bit slices on site after routing | >= 95% | 99.7% of 2,283 (`check-final`) | yes |
-| Static IR drop | <= 3% per rail | 0.39% VDD, 0.59% VSS | yes |
+| Static IR drop | <= 3% per rail | 0.39% VDD, 0.62% VSS | yes |
 | DRC, LVS, routing | clean | no marker beyond the stock blocks', LVS clean, no router marker | yes |
-| Coverage, mutants | 90% lines and branches | 100% and 100%; mutants 28/30, 16/20 | yes |
-| Power (workload, TT) | | 57.01 mW, 43.95 mW of it in the SRAMs (estimate: the typical-only SRAM view's share and the specification's 2.5 mW for each SRAM) | |
-| Release 1.1: setup at SS, func | >= +13.2 ps (r10) | +15.7 ps | yes |
-| Release 1.1: hold at FF, func and shift | >= +5.6 ps (r10) | +8.9 ps and +8.9 ps | yes |
-| Release 1.1: hold cells, on scan links | <= 3,000, <= 300 | 2,670, 292 (`hold-cells`) | yes |
-| Release 1.1: cell area | <= 6,050 um2 | 6,002.0 um2 | yes |
-| Release 1.1: workload power | <= 57.09 mW (r10) | 57.01 mW | yes |
+| Coverage, mutants (patched copy) | 90% lines and branches | 100% and 100%; mutants 28/30, 16/20 | yes |
+| Power (workload, TT) | | 57.02 mW, 43.95 mW of it in the SRAMs (estimate: the typical-only SRAM view's share and the specification's 2.5 mW for each SRAM) | |
+| Release 1.1 goal: setup at SS, func | >= +13.2 ps | +14.8 ps | yes |
+| Release 1.1 goal: hold at FF, func and shift | >= +5.6 ps | +9.0 ps and +9.0 ps | yes |
+| Release 1.1 goal: hold cells, on scan links | <= 3,000, <= 300 | 2,670, 292 (`eco-hold-cells`) | yes |
+| Release 1.1 goal: cell area | <= 6,050 um2 | 6,003.4 um2 | yes |
+| Release 1.1 goal: workload power | <= 57.09 mW | 57.02 mW | yes |
+| ECO 1: start cells moved, cells removed | 0, the tie cell only | 0, 1 (`_67451__3545`, the tie cell of bit 47) | yes |
+| ECO 1: cells added | <= 100 | 8 | yes |
+| ECO 1: nets rerouted | <= 500 | 20,723 | no |
+| ECO 1: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | no change beyond the tie cell and the three new flops | yes |
+| ECO 1: new `m_axis_tdata[47]` register at global route | setup at SS, hold at FF | D: +558.7 ps, +16.5 ps; SI: +821.2 ps, +16.6 ps (`eco1_groute.txt`) | yes |
 
-The runs are recorded in [runs/](runs/runs.rst), r13 in
-`runs/r13_make_signoff.rst`, with the before-and-after table against r10, its
-worst paths, congestion and own checks.
+What is open or not measured:
 
-What is open, none of it a missed target:
-
-- The scan-link goal of 300 hold cells is met by 8. Most of the 292 are
-  added at global route on links between gated branches.
+- ECO 1 reroutes 20,723 nets against its goal of 500 (above).
 - The ring node keeps 1,397 hold cells on its data inputs, from
-  `ring_clk`'s 200 ps hold uncertainty, which release 1.1 did not touch.
-- About 20 to 38 register-to-register hold cells are new with the leaf-net
-  order, on data paths that it makes faster (`runs/c3_hold_classes.rst`),
-  and were left in place.
-- The placed cell count, 42,941, is below the specification's "about
+  `ring_clk`'s 200 ps hold uncertainty, which neither release touched.
+- The placed cell count, 42,948, is below the specification's "about
   50,000" because `LANES = 2` builds to that size (the plan's Size section).
-- The worst hold slack at FF (+8.9 ps) leaves the top little room, so the
+- The worst hold slack at FF (+9.0 ps) leaves the top little room, so the
   integration notes still ask for flat timing of both instances.
+- Of the set condition of the new flag, dropping `fail` changes nothing at
+  the pins (the flag would set on the edge that loads the result), and
+  dropping `decide` shows only when `fail` is left over from a reset during
+  ranking, which no bench run times. No mutant draw of 31 seeds landed on
+  those terms (the one that landed on the new logic, `limited` stuck at 0,
+  was caught).
 
 ## Release 1.1
 
@@ -187,20 +245,23 @@ The block is flat, so there is no flat-timing script across a hierarchy:
 | `tb/` | Self-checking SystemVerilog testbench, scan and four-state simulations |
 | `flow/` | Constraints by mode, ORFS settings, our own stage scripts |
 | `signoff/` | Sign-off configuration and the specification's limits |
-| `views/` | LEF, Liberty and scan chain table of the signing run, for the top level |
+| `views/` | LEF, Liberty and scan chain table of the signing run, for the top level (ECO 1's in `views/eco1/`) |
+| `eco/` | ECO 1: patches of the frozen sources, the copy's script, the ECO's stage scripts |
 | `runs/` | Run table, run records, report excerpts, layout pictures |
 
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (1.6), OpenROAD,
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys,
-Verilator, Icarus Verilog, KLayout (for the GDS stream) and Python 3. Only
+Verilator, Icarus Verilog, KLayout (for the GDS stream), Python 3 and
+`patch` (for the ECO's copy). Only
 `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Use
 
 ```
 make test          # the CI checks: model self-test, case reproducibility, bench, mutants, coverage,
+                   # the ECO copy's model self-test, cases and bench,
                    # flow to detailed placement, floorplan check, early sign-off, logic checks of the placed database
 make place         # synthesis and our stages through detailed placement
 make early         # signoff --early on the placed database
@@ -211,7 +272,15 @@ make read-views    # the views read as the top level reads them
 make signoff       # from a clean checkout: flow to the GDS, views, signoff, own checks;
                    # build/summary/summary.txt lists each step with its time (RUN=name labels the run excerpt)
 make signoff SIGNOFF_FLAGS=--record   # the same, and renews runs/signoff.csv
+make eco           # ECO 1 from an existing release 1.1 build: patched copy, its synthesis, the ECO,
+                   # its final stages and views in build/eco1/flow
+make eco-bench     # signoff's lock, design and bench checks of the ECO's patched copy (in make test)
 ```
+
+Each own check has an `eco-` twin that runs it on the ECO's database or
+copy (`eco-check-final`, `eco-check-clocks`, `eco-hold-cells`,
+`eco-scan-sim`, `eco-xprop`, `eco-read-views` and their negatives), and
+`make signoff` runs them after the ECO's sign-off.
 
 The views and their use at the top level are described in the integration
 notes (Hand-off views).
