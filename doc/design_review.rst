@@ -181,17 +181,18 @@ column says what has been run on the current design.
      - passes (r03)
    * - R14
      - medium
-     - ECO 1 found that release 1.1's stored routes read about 550
-       violations in the detailed router once loaded, though its session
-       ended with none and sign-off passes them. A late change routed on the
-       touched nets alone then never converges, so every ECO on this
-       database reroutes the die (15,979 nets in ECO 1).
-     - ECO 1 routes every signal wire again from the guides, as the release
-       ECO stage does, and its goal of at most 500 rerouted nets stands
-       open in ``signoff/pending``.
-     - Trials e1a to e1d (``runs/e1_eco_route.rst``); ECO 1's sign-off run
+     - ECO 1 found that release 1.1's routed database, loaded again, reads
+       spacing violations in the detailed router at the M1 pin access of
+       the tree's root nets, which carry its non-default rule. A late change
+       routed on the touched nets alone then works across the whole die and
+       did not converge.
+     - ``eco/eco1_route.tcl`` takes the rule off the untouched root nets for
+       the route and puts their rule and stored wires back afterwards. It
+       stops if a root net moved or a violation is left. Sign-off's routing
+       check does not judge the rule's double spacing.
+     - Trials e1a to e1f (``runs/e1_eco_route.rst``); ECO 1's sign-off run
        reads ``nets_rerouted``.
-     - open
+     - passes (e1f: 26 nets rerouted against 500)
    * - R15
      - low
      - ECO 1 puts its three flops into chains 13, 14 and 15, so every flop

@@ -650,16 +650,22 @@ their fan-in and fan-out. The global routes of the 21 touched nets are
 redone incrementally, and ``eco/eco1_groute.tcl`` reports the new registers'
 setup at SS and hold at FF on them.
 
-The detailed route could not be kept to the touched nets. Loaded again,
-release 1.1's routes read about 550 violations in the router, although the
-router's own session ended with none and sign-off's deck passes them. A
-route of the touched nets alone then works on those across the whole die,
-and in three trials it did not converge (run record e1). So
-``eco/eco1_route.tcl`` takes out every signal wire and routes the die again
-from the guides, as the release ECO stage does. The release stages then run
-unchanged on ``build/eco1/flow``: the ECO stage's hold and setup repair on
-extracted parasitics, the final stage's fill, the GDS, the final report and
-the views.
+The detailed route is kept to the touched nets. Loaded again, the tree's
+root nets read spacing violations at their own M1 pin access under their
+non-default rule, although their routing session accepted the same shapes
+and sign-off's deck passes them. With those in place, a route of the
+touched nets alone worked across the whole die and did not converge (run
+record e1). So ``eco/eco1_route.tcl`` takes the rule off the untouched root
+nets for the route, and afterwards gives each one its rule and its stored
+wire back, since the router writes them at the default width. It stops if a
+root net's shape has changed or a violation is left. The ECO route then
+changes the wires of the 21 touched nets and 6 neighbours. The release
+stages then run unchanged on ``build/eco1/flow``: the ECO stage's hold and
+setup repair on extracted parasitics, the final stage's fill, the GDS, the
+final report and the views. Note that the ECO stage routes every signal
+wire again whenever it repairs, so a late change must leave setup and the
+6 ps hold margin intact to stay small. ECO 1 did (func setup +19.1 ps, hold
++8.5 ps at FF after its route).
 
 ``signoff/srsa_eco1.toml`` includes the same limits and keeps, against
 release 1.1's final database, every kind that a placement change can keep.

@@ -1,11 +1,13 @@
 # Detailed route after ECO 1
-# Loaded again, the release 1.1 routes read a few hundred violations in the
-# router (544 in r13's own 16_eco.odb), though its session ended with none
-# and sign-off's deck passes them. A route of the touched nets alone then
-# works on those across the whole die and did not converge (trials e1a to
-# e1c), so every signal wire is taken out and the die is routed again from
-# the guides, as the release ECO stage does. ECO_ROUTE_SCOPE=touched, with
-# ECO_ROUTE_ITERATIONS and ECO_ROUTE_ROUNDS, repeats the trials.
+# Only the touched nets lose their wires. Loaded again, the tree's root nets
+# read spacing violations at their own M1 pin access under their
+# non-default rule, which their routing session accepted, and the router
+# then works across the whole die (trials e1a to e1c). So the rule comes off
+# the untouched root nets for the route, and their stored wires, which the
+# router writes back at the default width, are put back as they were.
+# ECO_ROUTE_NDR=keep, with ECO_ROUTE_ITERATIONS and ECO_ROUTE_ROUNDS,
+# repeats the trials, and ECO_ROUTE_SCOPE=all routes every signal wire again
+# from the guides (e1d).
 source [file dirname [file dirname [file normalize [info script]]]]/flow/settings.tcl
 set input $build_dir/eco1_placed.odb
 set timing 0
@@ -23,7 +25,7 @@ foreach name [split [string trim [read $touched_file]] "\n"] {
 }
 close $touched_file
 
-set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "all"}]
+set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "touched"}]
 if {$scope eq "all"} {
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -36,6 +38,39 @@ if {$scope eq "all"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+}
+
+# Centre lines, vias and pins of a wire, without widths
+proc wire_shape {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set items {}
+    while {[set opcode [$decoder next]] != 12} {
+        switch -- $opcode {
+            0 - 1 - 2 - 3 {lappend items [list path [[$decoder getLayer] getName]]}
+            4 - 5 {lappend items [$decoder getPoint]}
+            6 {lappend items [[$decoder getVia] getName]}
+            7 {lappend items [[$decoder getTechVia] getName]}
+            8 {lappend items rect}
+            9 {lappend items [list iterm [[$decoder getITerm] getId]]}
+        }
+    }
+    return $items
+}
+
+# Root nets off their rule
+set ndr_scope [expr {[info exists ::env(ECO_ROUTE_NDR)] ? $::env(ECO_ROUTE_NDR) : "untouched"}]
+set suspended {}
+if {$scope eq "touched" && $ndr_scope eq "untouched"} {
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+        set kept [odb::dbWire_create $net 1]
+        $kept append [$net getWire]
+        lappend suspended $net $rule [wire_shape [$net getWire]]
+        $net setNonDefaultRule NULL
+    }
+    utl::info FLW 357 "non-default rule off [expr {[llength $suspended] / 3}] untouched nets for the route"
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -108,7 +143,22 @@ foreach entry $own {
 if {[llength $own]} {
     utl::error FLW 355 "[llength $own] violations on touched nets"
 }
+if {$count} {
+    utl::error FLW 359 "$count violations left on nets that the ECO did not touch"
+}
 
+# Root nets back as they were
+# A root net that the router moved would keep wires without its spacing.
+foreach {net rule shape} $suspended {
+    $net setNonDefaultRule $rule
+    set kept [$net getGlobalWire]
+    if {[wire_shape [$net getWire]] ne $shape} {
+        utl::error FLW 358 "root net [$net getName] was routed again without its rule"
+    }
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $kept
+    odb::dbWire_destroy $kept
+}
 
 # Nets whose wires changed
 set before {}
