@@ -139,4 +139,7 @@ Sign-off's routing check holds nets with a non-default rule to the LEF's
 spacing, not to that rule's (its own note), so nothing there judges the
 root nets' double spacing against the six rerouted neighbours and the new
 wires. During e1f's route the root nets had no rule, so the router also
-held the new wires to the LEF's spacing only.
+held the new wires to the LEF's spacing only. ``drt::check_drc`` on e1f's
+routed database, with the rules back on (1.9 minutes, 28 GB), listed 540
+markers. Every one lies within 40 nm of a tile edge, and none names one of
+the 27 changed nets or a new cell.
