@@ -23,11 +23,11 @@ srsa_eco1,die_area_um2,31866
 srsa_eco1,die_aspect_ratio,1.60284
 srsa_eco1,excepted_endpoints,168
 srsa_eco1,exceptions,14
-srsa_eco1,hold_slack_ns,0.008981
+srsa_eco1,hold_slack_ns,0.00854
 srsa_eco1,max_delays_ns,0.941
 srsa_eco1,period_ns,0.941
-srsa_eco1,power_mw,57.0173
-srsa_eco1,setup_slack_ns,0.014846
+srsa_eco1,power_mw,57.0157
+srsa_eco1,setup_slack_ns,0.015055
 srsa_eco1,synth_cells,37803
 srsa_eco1,timed_endpoints,29604
-srsa_eco1,wire_length_um,294008
+srsa_eco1,wire_length_um,293971
