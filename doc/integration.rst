@@ -507,10 +507,9 @@ Release 1.2 (ECO 1)
 Release 1.2 adds the spread-limited flag in report beat 0 bit 47 by a
 functional ECO on release 1.1's database. Its views are committed under
 ``views/eco1/`` and written by ``make eco`` into ``build/eco1/flow/views/``.
-The figures here are those of the ECO's database from trial e1d on run r13's
-database, which run r14 signed off (``runs/r14_eco1.rst``). Its views name
-the ECO's final content key 18476ae4374aca6712efcdeb5b1df792 in their first
-line.
+The figures here are those of the ECO's views as run r15 built them
+(``runs/r15_release_1_2.rst``). They name the ECO's final content key
+0a3b5801d3a899d9b5c8543ce5e00170 in their first line.
 
 What changed at the boundary:
 
@@ -518,18 +517,18 @@ What changed at the boundary:
   and had no timing arc. It now has a clock-to-output arc from the rising
   edge of ``clk``, from the new register ``u_report.m_axis_tdata[47]``
   through the same ``BUFx2`` output buffer. At the Liberty's 2.88 and
-  5.76 fF load points the arc is 514.3 and 522.0 ps (rise) and 509.9 and
-  516.2 ps (fall) at SS, and 289.1 and 292.6 ps (rise) and 289.2 and
-  292.5 ps (fall) at FF. That is 20 ps slower than bit 46 at SS and 11 ps at
-  FF, because the buffer is smaller. The pin's capacitance is 3.075 fF as
-  before.
+  5.76 fF load points the arc is 514.9 and 522.6 ps (rise) and 510.5 and
+  516.8 ps (fall) at SS, and 289.5 and 293.1 ps (rise) and 289.6 and
+  293.0 ps (fall) at FF. That is 18 to 27 ps slower than bit 46 at SS and
+  13 to 14 ps at FF, because the buffer is smaller. The pin's capacitance is
+  3.075 fF as before.
 - The LEF is the same as release 1.1's apart from its first line, which
   names the ECO's content key. Pins, their shapes and order, the outline
   and the obstructions did not change.
-- Every other table value of the Liberty models moved by at most 6.7 ps at
-  SS and 3.0 ps at FF, since the die was routed again (the plan's Late
-  changes section), except the ring outputs (``ring_out_data``, at most
-  11.0 ps at SS and 4.9 ps at FF against their 4.5 ns budget). The models
+- Every other table value of the Liberty models moved by at most 3.2 ps
+  at SS and 1.3 ps at FF (``m_axis_tdata`` clock-to-output, whose bank's
+  leaf net took the new register), and the ring outputs by under 0.01 ps.
+  Only the 21 touched nets and 6 neighbours were routed again. The models
   must be read again all the same.
 - Three scan flops joined chains 13, 14 and 15, which now hold 336, 340 and
   334 flops (333 to 340 over the 16 chains). Every flop after a new one in

@@ -1,6 +1,9 @@
 r14: make signoff for release 1.2, functional ECO 1
 ===================================================
 
+Run r15 (``runs/r15_release_1_2.rst``) superseded this run: release 1.2
+is the later candidate, whose ECO routes only the touched nets.
+
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
 423d915 with 8 threads and no run label. Its build folder already held
 every flow stage, and ``make`` found each of them current by its key:
@@ -42,7 +45,7 @@ runs, ``runs/r14_own_checks.txt`` the own steps' lines, and
 ``runs/r14_run_excerpt.txt`` the ECO's worst paths with its ECO reports
 (written again on r14's build after the run with the run's name, by the
 ``flow/run_excerpt.py`` of the commit after 423d915, whose only change is
-its header line). ``runs/release_1.2.txt`` has both release runs.
+its header line). ``runs/r14_release_runs.txt`` has both release runs.
 
 The ECO
 -------

@@ -192,12 +192,12 @@ not reached, so the figure does not exist yet.
      - 6,002
      - r13_make_signoff.rst, release_1.1.txt
    * - e1
-     - f693eca (ECO scripts) on r13's database
-     - ECO 1's detailed route: the 21 touched nets alone did not converge in three trials (e1a to e1c); every signal wire routed again from the guides (e1d) was clean
-     - +14.8 (sign-off of e1d's database)
+     - f693eca (ECO scripts) on r13's database; e1f at f3de58b
+     - ECO 1's detailed route: the 21 touched nets alone did not converge in three trials (e1a to e1c); every signal wire routed again from the guides (e1d) was clean; the touched nets alone with the root nets' rule off for the route and their wires put back (e1f) were clean with 26 nets rerouted
+     - +14.8 (e1d), +15.1 (e1f, sign-off)
      - 0
-     - +9.0 (func and shift, FF)
-     - 0 (e1d)
+     - +9.0 (e1d), +8.5 (e1f) (func and shift, FF)
+     - 0 (e1d, e1f)
      - 0 beyond stock
      - 6,003
      - e1_eco_route.rst
@@ -210,4 +210,14 @@ not reached, so the figure does not exist yet.
      - 0
      - 0 beyond stock
      - 6,003
-     - r14_eco1.rst, release_1.2.txt
+     - r14_eco1.rst, r14_release_runs.txt
+   * - r15
+     - 7f08222, fast-forwarded to 6dd4f3b before the ECO steps
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build with no run label: release 1.1 ``SIGNOFF PASS`` (29), ECO 1 ``SIGNOFF PASS`` (30, 26 nets rerouted), every own step and negative test passing on both; then ``--release`` on both. Release 1.2
+     - +15.1
+     - 0
+     - +8.5 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,003
+     - r15_release_1_2.rst, release_1.2.txt

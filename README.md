@@ -8,66 +8,59 @@ that can serve the user together. It is a flat ASAP7 block at 1.0625 GHz
 (941 ps) with eight `fakeram_256x128` SRAMs and about 42,900 placed cells,
 configured over the radio unit's register ring.
 
-![Routed layout of release 1.2, run r14](runs/r14_eco1_final.png)
+![Routed layout of release 1.2, run r15](runs/r15_eco1_final.png)
 
 The block is at release 1.2, which adds the spread-limited flag in report
 beat 0 bit 47 as a functional ECO on release 1.1's routed database (the
-plan's Late changes section). Release 1.1 is **signed off**. Release 1.2 is
-signed off on every check but one of its own goals: the ECO reroutes 20,723
-nets against the goal's 500, which stands in `signoff/pending`. `make
+plan's Late changes section). Both releases are **signed off**. `make
 signoff` from a clean checkout builds release 1.1 to the GDS with its views,
 runs `signoff` and our own scripts on it, then applies the ECO, writes the
 ECO's views and runs `signoff` and our own scripts on the ECO's database.
 
 ## Release 1.2
 
-Release 1.2 is commit 423d915, which run r14 judged. The commits after it
-add the ECO's picture scripts, r14's record with the new rows of
-`runs/signoff.csv`, this section and document figures, and change the
-header line of the run excerpt. Apart from the rows that `--record` wrote,
-nothing that a flow stage or `signoff` reads changed. `make signoff SIGNOFF_FLAGS=--record` ran
-on a clean clone of 423d915 whose build folder already held every stage:
-release 1.1's from run r13 (an empty build folder at d131200, whose flow is
-the same, so every key matched), and the ECO's from the ECO's build on r13's
-database by `make eco` at f693eca with the same ECO scripts. No flow stage
-ran again, and the sign-off runs and own scripts ran in full. It gave
+Release 1.2 is commit 4dd7049, which run r15 judged. `make signoff
+SIGNOFF_FLAGS=--record` ran on a clean clone with an empty build folder.
+It started at 7f08222 and was fast-forwarded to 6dd4f3b before its ECO
+steps, once trials e1e and e1f had made the ECO's route keep to the touched
+nets (`runs/e1_eco_route.rst`). Nothing that a release 1.1 step reads
+differs between the two. It gave
 
-    SIGNOFF PASS srsa: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
-    SIGNOFF OPEN srsa_eco1 (not signed off): 28 passed; open: goals; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF PASS srsa: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS srsa_eco1: 30 passed; not applicable: antenna, levels, faults, record
 
-with every own script and negative test passing on both databases (that
-clone lay outside the folder of the locked files, so `lock` compared
-nothing). `signoff run --release` on the same build, from a clone of
-423d915 beside the locked files and with r14's `runs/signoff.csv`, gave
+with every own script and negative test passing on both databases. With
+r15's `runs/signoff.csv` committed (4dd7049), `signoff run
+--release` on the same build gave
 
     SIGNOFF PASS srsa: 30 passed; not applicable: frozen, antenna, levels, faults
-    SIGNOFF FAIL srsa_eco1 (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
-
-with `lock`, `rebuilt` and `record` passing in both.
+    SIGNOFF PASS srsa_eco1: 31 passed; not applicable: antenna, levels, faults
 
 The verdict lines are in `runs/release_1.2.txt` and the run record is
-`runs/r14_eco1.rst`. The one open item is ECO 1's goal of at most 500
-rerouted nets: a route of the 21 touched nets alone did not converge in
-three trials (`runs/e1_eco_route.rst`), so the ECO routes every signal wire
-again, as the release ECO stage does.
+`runs/r15_release_1_2.rst`. The commits after 4dd7049 add r15's
+record, excerpts and pictures and this section, and nothing that a flow
+stage or `signoff` reads. Run r14 (`runs/r14_eco1.rst`) judged an earlier
+candidate, 423d915, whose ECO routed every signal wire again (20,723 nets
+against the goal's 500).
 
 To rebuild release 1.2, check out its commit in a clean clone, link
 `build/` to an empty folder and run `make signoff`. It builds release 1.1
-first and then the ECO, about 3.5 hours on 8 threads. With a release 1.1
-build present, `make eco` starts from its final database.
+first and then the ECO, about 3 hours on 8 threads. With a release 1.1
+build present, `make eco` starts from its final database (about 20
+minutes).
 
 ECO 1's views, written by `make eco` into `build/eco1/flow/views/`:
 
 | View | File | Size (bytes) | Committed |
 |---|---|---|---|
-| GDS (SRAMs as empty cells) | `srsa.gds` | 58,314,160 | no |
+| GDS (SRAMs as empty cells) | `srsa.gds` | 58,276,932 | no |
 | LEF | `srsa.lef` | 55,852 | `views/eco1/` |
 | Netlist | `srsa.v` | 5,086,673 | no |
-| Liberty at SS | `srsa_ss.lib` | 263,844 | `views/eco1/` |
-| Liberty at FF | `srsa_ff.lib` | 262,761 | `views/eco1/` |
-| SPEF | `srsa.spef` | 62,619,758 | no |
+| Liberty at SS | `srsa_ss.lib` | 263,845 | `views/eco1/` |
+| Liberty at FF | `srsa_ff.lib` | 262,759 | `views/eco1/` |
+| SPEF | `srsa.spef` | 62,539,169 | no |
 | SDC, functional | `srsa_func.sdc` | 167,216 | no |
-| SDC, scan shift | `srsa_shift.sdc` | 159,795 | no |
+| SDC, scan shift | `srsa_shift.sdc` | 161,799 | no |
 | Slice placement script | `slice_place.tcl` | 7,851 | no |
 | Scan chain table | `srsa_scan.tsv` | 439,304 | `views/eco1/` |
 
@@ -77,19 +70,19 @@ say what changed at the boundary.
 
 ### Targets and results
 
-Measured on the ECO's database in run r14 by `signoff` unless the row names
+Measured on the ECO's database in run r15 by `signoff` unless the row names
 one of our scripts. The release 1.1 goals hold on it too, set again in
 `signoff/srsa_eco1.toml` with the ECO's own goals.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +14.8 ps (func), +3,533 ps (shift at 10 ns) | yes |
-| Hold at SS, TT and FF | slack >= 0 | func and shift: +22.0 ps at SS, +16.4 ps at TT, +9.0 ps at FF | yes |
+| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +15.1 ps (func), +3,525 ps (shift at 10 ns) | yes |
+| Hold at SS, TT and FF | slack >= 0 | func and shift: +21.6 ps at SS, +16.7 ps at TT, +8.5 ps at FF | yes |
 | Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed | yes |
-| Slew, capacitance | Liberty limits | slew 263.6 ps at SS (limit 320), capacitance 18.9 fF at FF (limit 23.0) | yes |
-| Clock slew at TT, port skew | 60 ps, 5% | 23.2 ps; 15.6 ps skew at the `clk` port registers at SS (limit 47.1) | yes |
-| Clock skew over the `clk` registers (plan) | 60 ps at SS | 41.5 ps at SS, 28.9 ps at FF (`check-clocks`) | yes |
-| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | 23.0 to 51.7 ps at SS, 11.4 to 25.6 ps at FF (`check-clocks`) | yes |
+| Slew, capacitance | Liberty limits | slew 264.9 ps at SS (limit 320), capacitance 19.0 fF at FF (limit 23.0) | yes |
+| Clock slew at TT, port skew | 60 ps, 5% | 24.0 ps; 16.8 ps skew at the `clk` port registers at SS (limit 47.1) | yes |
+| Clock skew over the `clk` registers (plan) | 60 ps at SS | 42.1 ps at SS, 26.5 ps at FF (`check-clocks`) | yes |
+| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | 25.9 to 51.4 ps at SS, 12.3 to 25.0 ps at FF (`check-clocks`) | yes |
 | User interval (bench `workload`) | <= 5,500 cycles | 4,812 | yes |
 | Report latency (all bench runs) | <= 3,400 cycles | 2,809 at most | yes |
 | Placed cells | about 50,000 | 42,948 | |
@@ -99,29 +92,33 @@ one of our scripts. The release 1.1 goals hold on it too, set again in
 | SLVT share | <= 25% of cells | 14.0% (`check-final`) | yes |
 | Scan | 16 chains within 10 flops | 16 of 333 to 340 (`check-final`), shifted in simulation (`scan-sim`) | yes |
 | Bit slices on site after routing | >= 95% | 99.7% of 2,283 (`check-final`) | yes |
-| Static IR drop | <= 3% per rail | 0.39% VDD, 0.62% VSS | yes |
+| Static IR drop | <= 3% per rail | 0.39% VDD, 0.59% VSS | yes |
 | DRC, LVS, routing | clean | no marker beyond the stock blocks', LVS clean, no router marker | yes |
 | Coverage, mutants (patched copy) | 90% lines and branches | 100% and 100%; mutants 28/30, 16/20 | yes |
 | Power (workload, TT) | | 57.02 mW, 43.95 mW of it in the SRAMs (estimate: the typical-only SRAM view's share and the specification's 2.5 mW for each SRAM) | |
-| Release 1.1 goal: setup at SS, func | >= +13.2 ps | +14.8 ps | yes |
-| Release 1.1 goal: hold at FF, func and shift | >= +5.6 ps | +9.0 ps and +9.0 ps | yes |
+| Release 1.1 goal: setup at SS, func | >= +13.2 ps | +15.1 ps | yes |
+| Release 1.1 goal: hold at FF, func and shift | >= +5.6 ps | +8.5 ps and +8.5 ps | yes |
 | Release 1.1 goal: hold cells, on scan links | <= 3,000, <= 300 | 2,670, 292 (`eco-hold-cells`) | yes |
 | Release 1.1 goal: cell area | <= 6,050 um2 | 6,003.4 um2 | yes |
 | Release 1.1 goal: workload power | <= 57.09 mW | 57.02 mW | yes |
 | ECO 1: start cells moved, cells removed | 0, the tie cell only | 0, 1 (`_67451__3545`, the tie cell of bit 47) | yes |
 | ECO 1: cells added | <= 100 | 8 | yes |
-| ECO 1: nets rerouted | <= 500 | 20,723 | no |
+| ECO 1: nets rerouted | <= 500 | 26 | yes |
 | ECO 1: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | no change beyond the tie cell and the three new flops | yes |
 | ECO 1: new `m_axis_tdata[47]` register at global route | setup at SS, hold at FF | D: +558.7 ps, +16.5 ps; SI: +821.2 ps, +16.6 ps (`eco1_groute.txt`) | yes |
 
 What is open or not measured:
 
-- ECO 1 reroutes 20,723 nets against its goal of 500 (above).
+- ECO 1's route takes the clock tree's non-default rule off the untouched
+  root nets while it runs, and sign-off holds such nets to the LEF's
+  spacing only, so the rule's double spacing next to the 27 rerouted nets
+  is judged by no sign-off check. The router's own check on the same route
+  (trial e1f) named none of them.
 - The ring node keeps 1,397 hold cells on its data inputs, from
   `ring_clk`'s 200 ps hold uncertainty, which neither release touched.
 - The placed cell count, 42,948, is below the specification's "about
   50,000" because `LANES = 2` builds to that size (the plan's Size section).
-- The worst hold slack at FF (+9.0 ps) leaves the top little room, so the
+- The worst hold slack at FF (+8.5 ps) leaves the top little room, so the
   integration notes still ask for flat timing of both instances.
 - Of the set condition of the new flag, dropping `fail` changes nothing at
   the pins (the flag would set on the edge that loads the result), and
