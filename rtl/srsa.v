@@ -269,6 +269,7 @@ module srsa #(
     wire [7:0]  result_slot;
     wire [19:0] result_beam;
     wire [39:0] result_sum;
+    wire        result_limited;
 
     srsa_search u_search (
         .clk          (clk),
@@ -286,7 +287,8 @@ module srsa #(
         .result_mask  (result_mask),
         .result_slot  (result_slot),
         .result_beam  (result_beam),
-        .result_sum   (result_sum)
+        .result_sum   (result_sum),
+        .result_limited (result_limited)
     );
 
     // report stream
@@ -303,6 +305,7 @@ module srsa #(
         .result_slot   (result_slot),
         .result_beam   (result_beam),
         .result_sum    (result_sum),
+        .result_limited (result_limited),
         .user_seq      (user_seq),
         .user_thresh   (user_thresh),
         .user_spread   (user_spread),

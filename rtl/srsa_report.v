@@ -15,6 +15,7 @@ module srsa_report (
     input  wire [7:0]  result_slot,
     input  wire [19:0] result_beam,
     input  wire [39:0] result_sum,
+    input  wire        result_limited,
     input  wire [15:0] user_seq,
     input  wire [3:0]  user_thresh,
     input  wire [2:0]  user_spread,
@@ -33,7 +34,7 @@ module srsa_report (
     // Beat 0 fields
     wire [63:0] head = {
         user_seq,
-        1'b0,
+        result_limited,
         user_spread,
         user_thresh,
         1'b0, result_slot[7:6], result_beam[19:15],

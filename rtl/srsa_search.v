@@ -4,7 +4,8 @@
 // best per rank. Afterwards the code stage follows the best code of one rank
 // at a time, highest first, while a serial engine finds the largest chosen
 // power and then checks P * 2^s >= Pmax port by port. The first rank that
-// passes is reported from the held pipeline.
+// passes is reported from the held pipeline, flagged as spread-limited when
+// a higher rank's best failed the check.
 module srsa_search (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,7 +22,8 @@ module srsa_search (
     output reg  [3:0]   result_mask,
     output reg  [7:0]   result_slot,
     output reg  [19:0]  result_beam,
-    output reg  [39:0]  result_sum
+    output reg  [39:0]  result_sum,
+    output reg          result_limited
 );
 
     // A rank starts with the step counter at -SETTLE, so that the spread
@@ -366,6 +368,20 @@ module srsa_search (
         end
     end
 
+    // Spread-limited flag
+    // A rank that is left after its decision had a valid best combination
+    // that failed the spread test, so every rank reported after it is
+    // spread-limited. Ranks skipped for want of a combination leave it alone.
+    reg limited;
+
+    always @(posedge clk) begin
+        if (search_last) begin
+            limited <= 1'b0;
+        end else if (decide && fail && !last_rank) begin
+            limited <= 1'b1;
+        end
+    end
+
     // Result
     wire result_clock;
 
@@ -382,6 +398,7 @@ module srsa_search (
         result_slot <= s1_slot;
         result_beam <= s1_beam;
         result_sum <= s5_total;
+        result_limited <= limited;
     end
 
     always @(posedge clk) begin

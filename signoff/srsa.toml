@@ -78,12 +78,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the test_mode gates on the links between clock domains are added after synthesis by flow/scan.tcl and flow/scan_stitch.tcl"
 
-# Structure
-[[allow]]
-what = "constant_output"
-names = ["m_axis_tdata[47]"]
-reason = "bit 47 is 0 in both report beats by the report layout: beat 0 leaves it reserved and beat 1 carries power in bits 39 to 0 only"
-
 # Outline, fixed at RTL freeze from the routed run r04: 226.0 x 141.0 um
 # (1.60 to 1) gives 56.0% utilization on the routed database.
 [[goal]]
