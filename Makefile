@@ -71,7 +71,8 @@ $(eval $(call keyed,6_taps,$(BUILD)/6_taps.odb,5_grid,$(OPENROAD),$(FLOW)/taps.t
 $(eval $(call keyed,7_scan,$(BUILD)/7_scan.odb,6_taps,$(OPENROAD),$(FLOW)/scan.tcl $(COMMON)))
 $(eval $(call keyed,8_slices,$(BUILD)/8_slices.odb,7_scan,$(OPENROAD),$(FLOW)/slice_place.tcl $(COMMON)))
 $(eval $(call keyed,9_global,$(BUILD)/9_global.odb,8_slices,$(OPENROAD),$(FLOW)/global_place.tcl $(TIMED)))
-$(eval $(call keyed,10_stitched,$(BUILD)/10_stitched.odb,9_global,$(OPENROAD),$(FLOW)/scan_stitch.tcl $(COMMON)))
+$(eval $(call keyed,10_spares,$(BUILD)/10_spares.odb,9_global,$(OPENROAD),$(FLOW)/spares.tcl $(COMMON)))
+$(eval $(call keyed,10_stitched,$(BUILD)/10_stitched.odb,10_spares,$(OPENROAD),$(FLOW)/scan_stitch.tcl $(COMMON)))
 $(eval $(call keyed,11_placed,$(BUILD)/11_placed.odb,10_stitched,$(OPENROAD),$(FLOW)/detail_place.tcl $(TIMED)))
 $(eval $(call keyed,12_report,$(BUILD)/report/placed_summary.txt,11_placed,$(OPENROAD),$(FLOW)/report.tcl $(TIMED)))
 $(eval $(call keyed,12_cts,$(BUILD)/12_cts.odb,11_placed,$(OPENROAD),$(FLOW)/cts.tcl $(FLOW)/clock_balance.tcl $(FLOW)/sram_inputs.tcl $(FLOW)/scan_restitch.tcl $(FLOW)/scan_trace.tcl $(TIMED)))
@@ -95,7 +96,7 @@ define stage
 endef
 
 .PHONY: flow ci-flow synth floorplan macros pins grid taps scan slices global stitch place report \
-	cts shift groute route repair final gds final-report adopt-keys
+	spares cts shift groute route repair final gds final-report adopt-keys
 
 flow: report
 ci-flow: global
@@ -109,6 +110,7 @@ taps: $(BUILD)/6_taps.odb
 scan: $(BUILD)/7_scan.odb
 slices: $(BUILD)/8_slices.odb
 global: $(BUILD)/9_global.odb
+spares: $(BUILD)/10_spares.odb
 stitch: $(BUILD)/10_stitched.odb
 place: $(BUILD)/11_placed.odb
 report: $(BUILD)/report/placed_summary.txt
@@ -151,6 +153,9 @@ $(BUILD)/8_slices.odb:
 
 $(BUILD)/9_global.odb:
 	$(call stage,global_place,9_global)
+
+$(BUILD)/10_spares.odb:
+	$(call stage,spares,10_spares)
 
 $(BUILD)/10_stitched.odb:
 	$(call stage,scan_stitch,10_stitched)

@@ -188,17 +188,28 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lappend lengths $length
 }
-set scan_flops 0
+set functional 0
+set functional_on 0
+set spares 0
+set spares_on 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set on [dict exists $on_chain [$inst getName]]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        incr spares_on $on
+    } else {
+        incr functional
+        incr functional_on $on
     }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 set traced [dict size $on_chain]
-verdict scan [expr {![llength $broken] && !$twice && $traced == $scan_flops && $longest - $shortest <= 10}] \
-    "$scan_chains chains of $shortest to $longest flops (within 10), $traced of $scan_flops SDFH flops on a chain,\
+verdict scan [expr {![llength $broken] && !$twice && $functional_on == $functional && $spares_on == $spares && \
+    $traced == $functional + $spares && $longest - $shortest <= 10}] \
+    "$scan_chains chains of $shortest to $longest flops (within 10), $functional_on of $functional functional and\
+ $spares_on of $spares spare SDFH flops on a chain,\
  broken or ending on a first synchronizer stage: [listed $broken],\
  flops reached twice $twice, buffers and delay cells passed $chain_buffers, inverters passed $chain_inverters"
 

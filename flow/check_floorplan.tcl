@@ -134,6 +134,7 @@ source $flow_dir/scan_trace.tcl
 set lengths {}
 set chain_ok 1
 set on_chains 0
+set on_chain [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -149,6 +150,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
         incr length
         set last [$target getName]
+        dict set on_chain $last 1
         set net [[$target findITerm QN] getNet]
         if {$length > 100000} break
     }
@@ -158,15 +160,28 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend lengths $length
     incr on_chains $length
 }
-set scan_flops 0
+# Spare flops stand on the chains like the functional ones, so that a fix
+# that takes one into use needs no new scan links.
+set functional 0
+set functional_on 0
+set spares 0
+set spares_on 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set on [dict exists $on_chain [$inst getName]]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        incr spares_on $on
+    } else {
+        incr functional
+        incr functional_on $on
     }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-verdict chains [expr {$chain_ok && $on_chains == $scan_flops}] "16 chains, $on_chains of $scan_flops scan flops"
+verdict chains [expr {$chain_ok && $functional_on == $functional && $spares_on == $spares && \
+    $on_chains == $functional + $spares}] \
+    "16 chains of $on_chains flops, $functional_on of $functional functional and $spares_on of $spares spare scan flops"
 verdict chain_balance [expr {$longest - $shortest <= 10}] "lengths $shortest to $longest"
 
 if {$failures} {

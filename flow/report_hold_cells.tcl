@@ -2,10 +2,10 @@
 # REPORT_DB names the database; the default is the final one. A hold cell is
 # an instance that repair_timing -hold named hold<n>, whatever its cell is
 # now, or any HB delay cell under another name (the reset delay cells of the
-# shift stage) but the clock pads. Each is put in the first class its
-# fanout reaches, in this order: the ring node's data inputs (registers
-# behind the ring clock mux, ring ports), the ring node's SI pins, the SRAM
-# inputs, the other SI pins, other registers and ports.
+# shift stage) but the clock pads and the spare cells. Each is put in the
+# first class its fanout reaches, in this order: the ring node's data inputs
+# (registers behind the ring clock mux, ring ports), the ring node's SI
+# pins, the SRAM inputs, the other SI pins, other registers and ports.
 source [file dirname [info script]]/settings.tcl
 set input [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "$build_dir/17_final.odb"}]
 set timing 1
@@ -112,7 +112,7 @@ foreach inst [$block getInsts] {
         incr standard
     }
     if {![regexp {^hold[0-9]+$} [$inst getName]] && ![string match HB* $cell]} continue
-    if {[string match clock_pad_* [$inst getName]]} continue
+    if {[string match clock_pad_* [$inst getName]] || [string match spare_* [$inst getName]]} continue
     dict incr masters $cell
     set out [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set endpoints [expr {[$out getNet] eq "NULL" ? {} : [reach [$out getNet]]}]

@@ -1,6 +1,6 @@
 # Scan chains stitched by location after global placement
 source [file dirname [info script]]/settings.tcl
-set input $build_dir/9_global.odb
+set input $build_dir/10_spares.odb
 set timing 0
 source $flow_dir/load.tcl
 

@@ -139,10 +139,9 @@ proc write_scan_table {path} {
     global flow_dir scan_chains block ring_clock_mux
     set block [ord::get_db_block]
     source $flow_dir/scan_trace.tcl
-    set target [open $path w]
-    puts $target "# [origin [file tail $path]]"
-    puts $target "# Shift with test_mode 1 and scan_en 1 on the rising edge of clk. Each flop's SI takes its predecessor's QN."
-    puts $target "chain\tscan_in\tscan_out\tlength\tposition\tinstance\tclock\tinverted"
+    set lines {}
+    set flops 0
+    set spares 0
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set in_port "scan_in\[$chain\]"
         set out_port "scan_out\[$chain\]"
@@ -167,11 +166,55 @@ proc write_scan_table {path} {
         }
         set length [expr {[llength $rows] - 1}]
         set position 0
+        incr flops $length
         foreach row $rows {
             lassign $row name clock inverted
-            puts $target [join [list $chain $in_port $out_port $length $position $name $clock [expr {$inverted ? "yes" : "no"}]] "\t"]
+            lappend lines [join [list $chain $in_port $out_port $length $position $name $clock [expr {$inverted ? "yes" : "no"}]] "\t"]
+            if {[string match spare_* $name]} {
+                incr spares
+            }
             incr position
         }
+    }
+    set target [open $path w]
+    puts $target "# [origin [file tail $path]]"
+    puts $target "# Shift with test_mode 1 and scan_en 1 on the rising edge of clk. Each flop's SI takes its predecessor's QN."
+    puts $target "# $flops flops on $scan_chains chains: [expr {$flops - $spares}] functional and $spares spare (spare_*, D tied low)"
+    puts $target "chain\tscan_in\tscan_out\tlength\tposition\tinstance\tclock\tinverted"
+    puts $target [join $lines "\n"]
+    close $target
+}
+
+# Spare cells for the next metal-only fix: every spare with its kind,
+# cluster, place and the net on each input pin
+proc write_spare_table {path} {
+    global block
+    set units [$block getDbUnitsPerMicron]
+    set rows {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^spare_(c[0-9]+)_([a-z]+[0-9]*)(_[0-9]+)?$} $name -> cluster kind]} continue
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            lappend inputs "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]"
+        }
+        set box [$inst getBBox]
+        lappend rows [list $name $kind $cluster [[$inst getMaster] getName] \
+            [format %.3f [expr {[$box xMin] / double($units)}]] [format %.3f [expr {[$box yMin] / double($units)}]] \
+            [$inst getOrient] [join $inputs " "]]
+    }
+    if {![llength $rows]} {
+        utl::error FLW 175 "no spare cell in the design"
+    }
+    set target [open $path w]
+    puts $target "# [origin [file tail $path]]"
+    puts $target "# [llength $rows] spare cells. Inputs of gates and the flops' D sit on their cluster's tie nets;\
+ a flop's SI, SE and CLK are its scan and clock connections."
+    puts $target "instance\tkind\tcluster\tcell\tx_um\ty_um\torient\tinputs"
+    foreach row [lsort -dictionary -index 0 $rows] {
+        puts $target [join $row "\t"]
     }
     close $target
 }
@@ -196,4 +239,6 @@ if {$view eq "ss"} {
     utl::info FLW 166 "wrote $view_dir/slice_place.tcl"
     write_scan_table $view_dir/srsa_scan.tsv
     utl::info FLW 169 "wrote $view_dir/srsa_scan.tsv"
+    write_spare_table $view_dir/srsa_spares.tsv
+    utl::info FLW 176 "wrote $view_dir/srsa_spares.tsv"
 }

@@ -143,7 +143,9 @@ def main():
     (args.out / "physical.v").write_text("`timescale 1ns/10ps\n" + "\n".join(physical))
     (args.out / "fakeram_256x128.v").write_text(sram_model(kit))
     (args.out / "netlist_checks.svh").write_text(chain_checks(chains, sorted(memories)))
-    print(f"scan_prepare: {sum(len(flops) for flops in chains.values())} scan flops on {len(chains)} chains, "
+    spares = sum(1 for name in listed if name.lstrip("\\").startswith("spare_"))
+    print(f"scan_prepare: {len(listed)} scan flops on {len(chains)} chains ({len(listed) - spares} functional, "
+          f"{spares} spare), "
           f"{len(memories)} SRAMs, flavours {' '.join(sorted(flavours))}, {len(physical)} physical-only cells")
 
 
