@@ -214,9 +214,9 @@ $(BUILD)/report/final_summary.txt:
 
 # ---------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by
-# mode, the slice placement script and the scan chain table. The LEF, the
-# Liberty files and the scan chain table are committed under views/ from
-# the signing run.
+# mode, the slice placement script, the scan chain table and the spare
+# table. The LEF, the Liberty files and both tables are committed under
+# views/ from the signing run.
 # ---------------------------------------------------------------------------
 
 .PHONY: views read-views read-views-negative
@@ -231,7 +231,7 @@ views: $(VIEWS)/srsa_ss.lib $(VIEWS)/srsa_ff.lib $(VIEWS)/srsa_func.sdc $(VIEWS)
 # The views read the SPEF that the final report writes. Their headers name
 # the final stage's key, which follows from the sources, so two builds of
 # one commit write equal views. The SS session also writes the LEF, the
-# slice placement script and the scan chain table.
+# slice placement script, the scan chain table and the spare table.
 VIEW_FILES := $(FLOW)/views.tcl $(FLOW)/slice_place.tcl $(FLOW)/settings.tcl $(FLOW)/scan_trace.tcl \
 	$(PLATFORM_DIR)/liberty_suppressions.tcl
 $(eval $(call keyed,19_views_ss,$(VIEWS)/srsa_ss.lib,18_report,VIEW=ss $(OPENROAD),$(VIEW_FILES) $(FUNC_SDC)))
@@ -344,190 +344,8 @@ sram-hold: $(BUILD)/12_cts.odb
 	$(OPENROAD) $(FLOW)/report_sram_hold.tcl
 
 # ---------------------------------------------------------------------------
-# Functional ECO 1 on release 1.1: report beat 0 bit 47. The patched copy
-# of the sources (eco/) is synthesized by the frozen script for the
-# equivalence proof. eco/eco1.tcl edits release 1.1's final database, and
-# the flow's final, GDS, report and view stages then run on build/eco1/flow.
-# ---------------------------------------------------------------------------
-
-ECO_BUILD := $(ROOT)/build/eco1
-ECO_FLOW := $(ECO_BUILD)/flow
-ECO_SRC := $(ECO_BUILD)/src
-ECO_STAMPS := $(ECO_FLOW)/stamps
-ECO_RTL := $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/eco1_*.patch))
-ECO_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW)/config.mk NUM_CORES=$(NUM_CORES) WORK_HOME=$(ECO_FLOW) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" VERILOG_FILES="$(ECO_RTL)"
-ECO_OPENROAD := FLOW_BUILD=$(ECO_FLOW) $(OPENROAD)
-
-# key name, result, earlier key name, settings, files read (as keyed, with
-# the ECO's stamps)
-define eco_keyed
-KEY_$(1) := $$(shell $(FLOW)/stage_key.sh '$$(KEY_$(3))' '$(4)' $(5))
-RESULT_$(1) := $(2)
-ECO_KEYED += $(1)
-$(2): $$(if $$(filter $$(KEY_$(1)),$$(file <$(ECO_STAMPS)/$(1).key)),,FORCE) | $$(RESULT_$(3))
-endef
-
-eco_forget = @rm -f $(ECO_STAMPS)/$(1).key
-eco_store = @mkdir -p $(ECO_STAMPS) && echo $(KEY_$(1)) > $(ECO_STAMPS)/$(1).key
-
-ECO_SYNTH := $(ECO_FLOW)/results/asap7/srsa/base/1_synth.odb
-$(eval $(call eco_keyed,eco1_synth,$(ECO_SYNTH),,NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE_CELLS),$(FLOW)/config.mk $(RTL) $(ECO_PATCHES) $(FUNC_SDC)))
-$(eval $(call eco_keyed,eco1_edit,$(ECO_FLOW)/eco1_placed.odb,17_final,$(OPENROAD),$(ROOT)/eco/eco1.tcl $(TIMED)))
-$(eval $(call eco_keyed,eco1_groute,$(ECO_FLOW)/report/eco1_groute.txt,eco1_edit,$(OPENROAD),$(ROOT)/eco/eco1_groute.tcl $(TIMED)))
-$(eval $(call eco_keyed,eco1_route,$(ECO_FLOW)/15_routed.odb,eco1_edit,$(OPENROAD),$(ROOT)/eco/eco1_route.tcl $(COMMON)))
-$(eval $(call eco_keyed,eco1_repair_func,$(ECO_FLOW)/16_eco_func.odb,eco1_route,ECO_MODE=func $(OPENROAD),$(FLOW)/eco.tcl $(FLOW)/extract.tcl $(TIMED)))
-$(eval $(call eco_keyed,eco1_repair,$(ECO_FLOW)/16_eco.odb,eco1_repair_func,ECO_MODE=shift $(OPENROAD),$(FLOW)/eco.tcl $(FLOW)/extract.tcl $(LIBERTY) $(SHIFT_SDC)))
-$(eval $(call eco_keyed,eco1_final,$(ECO_FLOW)/17_final.odb,eco1_repair,$(OPENROAD),$(FLOW)/final.tcl $(COMMON)))
-$(eval $(call eco_keyed,eco1_gds,$(ECO_FLOW)/srsa_final.gds,eco1_final,GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY),$(FLOW)/def_for_stream.py $(FLOW)/config.mk))
-$(eval $(call eco_keyed,eco1_report,$(ECO_FLOW)/report/final_summary.txt,eco1_final,$(OPENROAD),$(FLOW)/report_final.tcl $(TIMED)))
-$(eval $(call eco_keyed,eco1_views_ss,$(ECO_FLOW)/views/srsa_ss.lib,eco1_report,VIEW=ss $(OPENROAD),$(VIEW_FILES) $(FUNC_SDC)))
-$(eval $(call eco_keyed,eco1_views_ff,$(ECO_FLOW)/views/srsa_ff.lib,eco1_report,VIEW=ff $(OPENROAD),$(VIEW_FILES) $(FUNC_SDC)))
-$(eval $(call eco_keyed,eco1_views_func,$(ECO_FLOW)/views/srsa_func.sdc,eco1_report,VIEW=func $(OPENROAD),$(VIEW_FILES) $(FUNC_SDC)))
-$(eval $(call eco_keyed,eco1_views_shift,$(ECO_FLOW)/views/srsa_shift.sdc,eco1_report,VIEW=shift $(OPENROAD),$(VIEW_FILES) $(SHIFT_SDC)))
-
-.PHONY: eco eco-synth eco-edit eco-route eco-final eco-gds eco-views
-
-eco-synth: $(ECO_SYNTH)
-eco-edit: $(ECO_FLOW)/eco1_placed.odb
-eco-route: $(ECO_FLOW)/15_routed.odb
-eco-final: $(ECO_FLOW)/17_final.odb
-eco-gds: $(ECO_FLOW)/srsa_final.gds
-
-$(ECO_SYNTH):
-	$(call eco_forget,eco1_synth)
-	$(MAKE) --no-print-directory eco-src
-	$(ECO_ORFS) clean_synth
-	$(ECO_ORFS) synth
-	$(call eco_store,eco1_synth)
-
-# The edit reads release 1.1's final database and chain table, and the
-# final checks read the flow's slice sites from the ECO's folder.
-$(ECO_FLOW)/eco1_placed.odb:
-	$(call eco_forget,eco1_edit)
-	mkdir -p $(ECO_FLOW)/log
-	cp $(BUILD)/slice_sites.tsv $(ECO_FLOW)/slice_sites.tsv
-	RELEASE_DB=$(BUILD)/17_final.odb RELEASE_CHAINS=$(BUILD)/scan_chains.tsv \
-		$(ECO_OPENROAD) -log $(ECO_FLOW)/log/eco1_edit.log $(ROOT)/eco/eco1.tcl
-	$(call eco_store,eco1_edit)
-
-# The new registers' timing at global route
-$(ECO_FLOW)/report/eco1_groute.txt:
-	$(call eco_forget,eco1_groute)
-	$(ECO_OPENROAD) -log $(ECO_FLOW)/log/eco1_groute.log $(ROOT)/eco/eco1_groute.tcl
-	$(call eco_store,eco1_groute)
-
-$(ECO_FLOW)/15_routed.odb:
-	$(call eco_forget,eco1_route)
-	$(ECO_OPENROAD) -log $(ECO_FLOW)/log/eco1_route.log $(ROOT)/eco/eco1_route.tcl
-	$(call eco_store,eco1_route)
-
-# The release ECO stage, unchanged, repairs what the extracted routes miss.
-$(ECO_FLOW)/16_eco_func.odb:
-	$(call eco_forget,eco1_repair_func)
-	ECO_MODE=func $(ECO_OPENROAD) -log $(ECO_FLOW)/log/16_eco_func.log $(FLOW)/eco.tcl
-	$(call eco_store,eco1_repair_func)
-
-$(ECO_FLOW)/16_eco.odb:
-	$(call eco_forget,eco1_repair)
-	ECO_MODE=shift $(ECO_OPENROAD) -log $(ECO_FLOW)/log/16_eco.log $(FLOW)/eco.tcl
-	$(call eco_store,eco1_repair)
-
-$(ECO_FLOW)/17_final.odb:
-	$(call eco_forget,eco1_final)
-	$(ECO_OPENROAD) -log $(ECO_FLOW)/log/17_final.log $(FLOW)/final.tcl
-	$(call eco_store,eco1_final)
-
-$(ECO_FLOW)/srsa_final.gds: | $(ECO_SYNTH)
-	$(call eco_forget,eco1_gds)
-	python3 $(FLOW)/def_for_stream.py $(ECO_FLOW)/srsa_final.def $(ECO_FLOW)/results/asap7/srsa/base/6_final.def \
-		$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-	$(ECO_ORFS) do-gds GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)'
-	cp $(ECO_FLOW)/results/asap7/srsa/base/6_final.gds $@
-	$(call eco_store,eco1_gds)
-
-$(ECO_FLOW)/report/final_summary.txt:
-	$(call eco_forget,eco1_report)
-	$(ECO_OPENROAD) -log $(ECO_FLOW)/log/18_report.log $(FLOW)/report_final.tcl
-	$(call eco_store,eco1_report)
-
-define eco_view
-	$(call eco_forget,eco1_views_$(1))
-	mkdir -p $(ECO_FLOW)/views
-	VIEW=$(1) FLOW_KEY=$(KEY_eco1_final) $(ECO_OPENROAD) -log $(ECO_FLOW)/log/19_views_$(1).log $(FLOW)/views.tcl
-	$(call eco_store,eco1_views_$(1))
-endef
-
-$(ECO_FLOW)/views/srsa_%.lib:
-	$(call eco_view,$*)
-
-$(ECO_FLOW)/views/srsa_%.sdc:
-	$(call eco_view,$*)
-
-eco-views: $(ECO_FLOW)/views/srsa_ss.lib $(ECO_FLOW)/views/srsa_ff.lib $(ECO_FLOW)/views/srsa_func.sdc \
-		$(ECO_FLOW)/views/srsa_shift.sdc $(ECO_FLOW)/srsa_final.gds
-	cp $(ECO_FLOW)/srsa_final.gds $(ECO_FLOW)/views/srsa.gds
-	cp $(ECO_FLOW)/srsa_final.v $(ECO_FLOW)/views/srsa.v
-	cp $(ECO_FLOW)/17_final.spef $(ECO_FLOW)/views/srsa.spef
-	ls -l $(ECO_FLOW)/views
-
-# From an existing release 1.1 database to the ECO's views. The copy is
-# written again too, since the ECO's sign-off reads it.
-eco: eco-src eco-synth $(ECO_FLOW)/report/eco1_groute.txt eco-views
-
-# As adopt-keys, for the ECO's folder
-.PHONY: eco-adopt-keys
-eco-adopt-keys:
-	@mkdir -p $(ECO_STAMPS)
-	@$(foreach step,$(ECO_KEYED),if [ -f $(RESULT_$(step)) ]; then echo $(KEY_$(step)) > $(ECO_STAMPS)/$(step).key && echo "adopted $(step)"; fi;)
-
-# Sign-off and own scripts on the ECO database
-.PHONY: eco-sign-off-run eco-run-excerpt eco-hold-cells eco-read-views eco-read-views-negative eco-check-final \
-	eco-check-clocks eco-check-negative eco-scan-sim eco-scan-sim-negative
-
-ECO_SIGNOFF := build/signoff/srsa_eco1
-eco-sign-off-run: eco
-	signoff run signoff/srsa_eco1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
-
-eco-run-excerpt:
-	mkdir -p $(ECO_FLOW)/report
-	python3 $(FLOW)/run_excerpt.py $(RUN) --signoff $(ECO_SIGNOFF) --flow $(ECO_FLOW) --congestion-log none \
-		--summary report/eco1_summary.txt --summary report/eco1_groute.txt --summary report/eco1_route.txt \
-		--summary report/eco_status_func.txt --summary report/eco_status_shift.txt > $(ECO_FLOW)/report/run_excerpt.txt
-
-eco-hold-cells: $(ECO_FLOW)/17_final.odb
-	REPORT_DB=$(ECO_FLOW)/17_final.odb HOLD_CELLS_MAX_TOTAL=3000 HOLD_CELLS_MAX_SCAN=300 \
-		$(ECO_OPENROAD) $(FLOW)/report_hold_cells.tcl
-
-eco-read-views: eco-views
-	$(ROOT)/tests/views/read_views.sh $(ECO_FLOW)/views $(ECO_FLOW) $(ECO_BUILD)/read-views
-
-eco-read-views-negative: eco-views
-	READ_VIEWS_NEGATIVE_OUT=$(ECO_BUILD)/read-views-negative $(ROOT)/tests/views/run_negative.sh $(ECO_FLOW)/views $(ECO_FLOW)
-
-eco-check-final: $(ECO_FLOW)/17_final.odb
-	$(ECO_OPENROAD) $(FLOW)/check_final.tcl
-
-eco-check-clocks: $(ECO_FLOW)/17_final.odb
-	SPEF_SLOW=$(ROOT)/$(ECO_SIGNOFF)/parasitics/SS.spef SPEF_FAST=$(ROOT)/$(ECO_SIGNOFF)/parasitics/FF.spef \
-		$(ECO_OPENROAD) $(FLOW)/check_clocks.tcl
-
-eco-check-negative: $(ECO_FLOW)/17_final.odb
-	FLOW_BUILD=$(ECO_FLOW) FINAL_BASE_DB=$(ECO_FLOW)/17_final.odb CLOCK_BASE_DB=$(ECO_FLOW)/17_final.odb \
-		CHECKS_NEGATIVE_OUT=$(ECO_BUILD)/checks-negative $(ROOT)/tests/checks/run_negative.sh
-
-eco-scan-sim: $(ECO_FLOW)/17_final.odb
-	$(ROOT)/tb/scan/run_scan.sh $(ECO_FLOW)/srsa_final.v $(ECO_FLOW)/scan_chains.tsv $(ECO_BUILD)/scan-sim
-
-eco-scan-sim-negative: $(ECO_FLOW)/17_final.odb
-	SCAN_NEGATIVE_OUT=$(ECO_BUILD)/scan-negative $(ROOT)/tb/scan/run_negative.sh $(ECO_FLOW)/srsa_final.v $(ECO_FLOW)/scan_chains.tsv
-
-include $(ROOT)/eco/eco1_tests.mk
-
-# ---------------------------------------------------------------------------
 # Sign-off: every result from a clean checkout to the GDS, the sign-off run
-# and our own scripts, for release 1.1 and then for ECO 1 on its database.
+# and our own scripts.
 # A step that fails does not stop the rest; the summary lists each with its
 # time, and the target fails if any did.
 # ---------------------------------------------------------------------------
@@ -542,8 +360,6 @@ sign-off-run: $(BUILD)/srsa_final.gds
 
 OWN_STEPS := run-excerpt hold-cells final-report read-views read-views-negative check-final check-clocks sram-hold check-negative \
 	scan-sim scan-sim-negative xprop xprop-negative
-ECO_OWN_STEPS := eco-run-excerpt eco-hold-cells eco-read-views eco-read-views-negative eco-check-final eco-check-clocks \
-	eco-check-negative eco-scan-sim eco-scan-sim-negative eco-xprop eco-xprop-negative
 
 # Worst paths from the sign-off run and the global route congestion, for
 # the run record
@@ -557,13 +373,12 @@ run-excerpt:
 signoff:
 	@rm -rf $(SUMMARY) && mkdir -p $(SUMMARY)
 	@status=0; \
-	for step in gds views sign-off-run $(OWN_STEPS) eco eco-sign-off-run $(ECO_OWN_STEPS); do \
+	for step in gds views sign-off-run $(OWN_STEPS); do \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step > $(SUMMARY)/$$step.log 2>&1; then result=done; else result=FAILED; status=1; fi; \
 		line="$$(printf '%-18s %-7s %6d s' $$step $$result $$(( $$(date +%s) - start )))"; \
 		if [ $$step = gds ]; then line="$$line  $$(cat $(BUILD)/report/eco_status_func.txt $(BUILD)/report/eco_status_shift.txt 2>/dev/null | paste -sd' ' || echo 'no ECO status')"; fi; \
-		if [ $$step = eco ]; then line="$$line  $$(cat $(ECO_FLOW)/report/eco_status_func.txt $(ECO_FLOW)/report/eco_status_shift.txt 2>/dev/null | paste -sd' ' || echo 'no ECO status')"; fi; \
-		if [ $$step = sign-off-run ] || [ $$step = eco-sign-off-run ]; then line="$$line  $$(grep -E '^SIGNOFF ' $(SUMMARY)/$$step.log | tail -n 1)"; fi; \
+		if [ $$step = sign-off-run ]; then line="$$line  $$(grep -E '^SIGNOFF ' $(SUMMARY)/$$step.log | tail -n 1)"; fi; \
 		echo "$$line" | tee -a $(SUMMARY)/summary.txt; \
 	done; \
 	exit $$status

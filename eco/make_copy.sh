@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Patched copy of the release 1.1 sources for functional ECO 1
-# usage: make_copy.sh [--update] DEST
-#   --update  write the generated eco1_* cases to tests/cases instead of
+# Patched copy of the frozen sources for a functional ECO
+# usage: make_copy.sh [--update] NAME DEST
+#   NAME      the ECO, whose patches are eco/NAME_*.patch and whose own
+#             cases are tests/cases/NAME_*
+#   --update  write the generated NAME_* cases to tests/cases instead of
 #             checking the committed ones against them
 set -euo pipefail
 
@@ -11,10 +13,12 @@ if [ "${1:-}" = "--update" ]; then
     update=1
     shift
 fi
-if [ $# -ne 1 ]; then
-    echo "usage: make_copy.sh [--update] DEST" >&2
+if [ $# -ne 2 ]; then
+    echo "usage: make_copy.sh [--update] NAME DEST" >&2
     exit 2
 fi
+eco=$1
+shift
 
 fail() {
     echo "make_copy: $*" >&2
@@ -44,7 +48,7 @@ cp "$root/model/srsa_model.py" "$dest/model/"
 cp "$root/tests/gen_cases.py" "$dest/tests/"
 for file in "$root"/tests/cases/*; do
     case "$(basename "$file")" in
-        eco1_*) ;;
+        "$eco"_*) ;;
         *) cp "$file" "$dest/tests/cases/" ;;
     esac
 done
@@ -73,8 +77,8 @@ EOF
 
 # ECO patches
 # Fuzz is refused, so that a hunk never lands on lines it was not written for.
-patches=("$root"/eco/eco1_*.patch)
-[ -f "${patches[0]}" ] || fail "no eco/eco1_*.patch"
+patches=("$root"/eco/"$eco"_*.patch)
+[ -f "${patches[0]}" ] || fail "no eco/${eco}_*.patch"
 for patch_file in "${patches[@]}"; do
     if ! (cd "$dest" && patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --quiet < "$patch_file"); then
         fail "$(basename "$patch_file") does not apply"
@@ -90,12 +94,12 @@ if ! python3 "$dest/tests/gen_cases.py" --out "$dest/tests/cases" > "$dest/gen_c
     fail "the patched generator failed"
 fi
 
-# Only expected reports of the release 1.1 cases may change
+# Only expected reports of the frozen cases may change
 changed=0
 for file in "$root"/tests/cases/*; do
     name=$(basename "$file")
     case "$name" in
-        eco1_*|README.rst) continue ;;
+        "$eco"_*|README.rst) continue ;;
     esac
     [ -f "$dest/tests/cases/$name" ] || fail "the patched generator no longer writes $name"
     if ! cmp -s "$file" "$dest/tests/cases/$name"; then
@@ -108,30 +112,30 @@ done
 for file in "$dest"/tests/cases/*; do
     name=$(basename "$file")
     case "$name" in
-        eco1_*) ;;
-        *) [ -f "$root/tests/cases/$name" ] || fail "the patched generator writes $name, which is not an eco1_* case" ;;
+        "$eco"_*) ;;
+        *) [ -f "$root/tests/cases/$name" ] || fail "the patched generator writes $name, which is not a ${eco}_* case" ;;
     esac
 done
-echo "release 1.1 cases: $changed expected report files changed by the spread-limited flag"
+echo "frozen cases: $changed expected report files changed by the patches"
 
-# Committed eco1_* cases
-generated=$(cd "$dest/tests/cases" && ls -1 eco1_* 2>/dev/null || true)
-[ -n "$generated" ] || fail "the patched generator writes no eco1_* case"
+# Committed cases of the ECO
+generated=$(cd "$dest/tests/cases" && ls -1 "$eco"_* 2>/dev/null || true)
+[ -n "$generated" ] || fail "the patched generator writes no ${eco}_* case"
 if [ "$update" -eq 1 ]; then
-    rm -f "$root"/tests/cases/eco1_*
+    rm -f "$root"/tests/cases/"$eco"_*
     for name in $generated; do
         cp "$dest/tests/cases/$name" "$root/tests/cases/$name"
     done
-    echo "wrote $(echo "$generated" | wc -l) eco1_* files to tests/cases"
+    echo "wrote $(echo "$generated" | wc -l) ${eco}_* files to tests/cases"
 fi
-committed=$(cd "$root/tests/cases" && ls -1 eco1_* 2>/dev/null || true)
+committed=$(cd "$root/tests/cases" && ls -1 "$eco"_* 2>/dev/null || true)
 if [ "$generated" != "$committed" ]; then
     diff <(echo "$committed") <(echo "$generated") | sed 's/^/  /' >&2 || true
-    fail "tests/cases holds other eco1_* files than the patched generator writes (< committed, > generated)"
+    fail "tests/cases holds other ${eco}_* files than the patched generator writes (< committed, > generated)"
 fi
 for name in $generated; do
     cmp -s "$root/tests/cases/$name" "$dest/tests/cases/$name" \
         || fail "tests/cases/$name differs from the patched generator's"
 done
-echo "eco1 cases: $(echo "$generated" | wc -l) files equal the patched generator's"
+echo "${eco} cases: $(echo "$generated" | wc -l) files equal the patched generator's"
 echo "ECO COPY PASS: $relative"

@@ -24,7 +24,8 @@ sdc = ["flow/srsa_func.sdc"]
 name = "shift"
 sdc = ["flow/srsa_shift.sdc"]
 
-# Hand-off views. The LEF, the Liberty files and the scan chain table under
+# Hand-off views. The LEF, the Liberty files, the scan chain table and the
+# spare table under
 # views/ come from the signing run; every whole run compares them with the
 # views it just built.
 [[rebuilt]]
@@ -42,6 +43,10 @@ built = "build/flow/views/srsa_ff.lib"
 [[rebuilt]]
 committed = "views/srsa_scan.tsv"
 built = "build/flow/views/srsa_scan.tsv"
+
+[[rebuilt]]
+committed = "views/srsa_spares.tsv"
+built = "build/flow/views/srsa_spares.tsv"
 
 # Crossings
 [[crossing]]
