@@ -614,78 +614,280 @@ Once a release is frozen, a late functional change is taken as an ECO on its
 routed database. The frozen RTL, constraints and flow stay as they are, so
 ``make`` still rebuilds the release and its committed views byte for byte.
 The change to the RTL, the model, the testbench and the case generator is a
-set of patches in ``eco/``, which ``make eco-src`` applies to a copy in
-``build/eco1/src``. The frozen synthesis script turns the patched RTL into
-the netlist that the equivalence check proves the ECO against, and the copy
+set of patches in ``eco/``, which ``eco/make_copy.sh`` applies to a copy of
+the sources. The frozen synthesis script turns the patched RTL into the
+netlist that the equivalence check proves the ECO against, and the copy
 carries its own testbench runs, cases and expected reports.
 
-ECO 1, which gives release 1.2, puts the spread-limited flag in report beat
-0 bit 47. ``eco/eco1.tcl`` opens release 1.1's final database and finds what
-it needs by query: the search's ``decide`` and ``~report`` nets at the result
-gate's enable, ``~search_last`` at the step gate's enable, ``~result_valid``
-on bit 46's data gate, and the tie cell behind bit 47's output buffer. It
-removes the tie cell and adds eight cells.
+ECO 1 gave release 1.2. It put the spread-limited flag in report beat 0 bit
+47 on release 1.1's final database, with the flag register ``limited`` and
+its result register in the search and bit 47's register in the report.
+The ECO script found the nets it needed by query (the search's ``decide``
+and ``~report`` at the result gate's enable, ``~search_last`` at the step
+gate's enable, ``~result_valid`` on bit 46's data gate), removed the tie
+cell behind bit 47's output buffer and added eight cells: three flops, each
+on the clock leaf and in the scan chain of its neighbour, and five gates.
+Fill was taken out and every other cell locked, so detailed placement moved
+only the new cells. The detailed route was kept to the 21 touched nets.
+Loaded again, the clock tree's root nets read false M1 spacing violations
+at their pin access under their non-default rule, and a route with them in
+place worked across the whole die, so the rule came off the untouched root
+nets for the route and each got its rule and stored wire back afterwards
+(run record e1). The route changed 27 wires, and the ECO's own sign-off
+configuration kept ports, pins, outline, placement and clock tree against
+release 1.1 (run r15: SIGNOFF PASS, 26 nets rerouted against 500).
 
-.. list-table:: Cells of ECO 1
-   :header-rows: 1
+Release 2.0 is a new base, so it merged ECO 1 into the sources: the RTL is
+release 1.1's with ECO 1's RTL patch applied and nothing else, and the
+model, generator, testbench and cases took their patches. It is built in
+full from a clean checkout, and its boundary equals release 1.2's LEF. It
+also carries a field of spare cells (next section), so that the next late
+change can be made in metal and vias alone.
 
-   * - Cell
-     - Function
-     - Clock or place
-   * - ``u_search.limited`` (flop), with an inverter, an AND2 and an OA21
-     - ``limited <= ~search_last & (limited | decide & ~report)``
-     - ``clk`` leaf of ``u_search.fail``
-   * - ``u_search.result_limited`` (flop)
-     - ``result_limited <= limited``
-     - leaf of the nearest ``result_clock`` flop
-   * - ``u_report.m_axis_tdata[47]`` (flop), with a NOR2 and an inverter
-     - ``result_valid & result_limited`` into the output buffer
-     - leaf of the nearest ``data_clock`` flop
+Spare cells
+-----------
 
-Each new flop takes the clock and scan enable of its neighbour in the bank
-and follows it in its scan chain, so no chain end moves and the chains stay
-within 333 to 340 flops. Fill is taken out and every start cell is locked,
-so detailed placement moves only the new cells, into free sites next to
-their fan-in and fan-out. The global routes of the 21 touched nets are
-redone incrementally, and ``eco/eco1_groute.tcl`` reports the new registers'
-setup at SS and hold at FF on them.
+After release 2.0 the base layers are frozen. Release 2.1 will be a late
+fix of up to about ten gates and two flops in the search, the report or the
+ring node, made by rewiring cells that already stand in the layout. Every
+cell stays where it is, fill included, so a fix can add no cell at all.
+Every gate, flop and hold delay cell that such a fix needs must therefore be
+placed now, as spare cells, near where it will be needed.
 
-The detailed route is kept to the touched nets. Loaded again, the tree's
-root nets read spacing violations at their own M1 pin access under their
-non-default rule, although their routing session accepted the same shapes
-and sign-off's deck passes them. With those in place, a route of the
-touched nets alone worked across the whole die and did not converge (run
-record e1). So ``eco/eco1_route.tcl`` takes the rule off the untouched root
-nets for the route, and afterwards gives each one its rule and its stored
-wire back, since the router writes them at the default width. It stops if a
-root net's shape has changed or a violation is left. The ECO route then
-changes the wires of the 21 touched nets and 6 neighbours. The release
-stages then run unchanged on ``build/eco1/flow``: the ECO stage's hold and
-setup repair on extracted parasitics, the final stage's fill, the GDS, the
-final report and the views. Note that the ECO stage routes every signal
-wire again whenever it repairs, so a late change must leave setup and the
-6 ps hold margin intact to stay small. ECO 1 did (func setup +19.1 ps, hold
-+8.5 ps at FF after its route).
+The field is a set of clusters. Each cluster holds one set of logic cells,
+one scan flop, its own two tie cells and a number of hold delay cells.
 
-``signoff/srsa_eco1.toml`` includes the same limits and keeps, against
-release 1.1's final database, every kind that a placement change can keep.
-
-.. list-table:: Kinds kept by ECO 1
+.. list-table:: Contents of a cluster
    :header-rows: 1
 
    * - Kind
-     - Why it is kept
-   * - ports, pins, pin order, outline
-     - The top level places and routes to the release 1.1 LEF.
-   * - placement
-     - The start cells keep the timing, the slices and the power grid's
-       loads that release 1.1 signed off.
-   * - clock tree
-     - Its buffers and places set the insertion delays and skew that the
-       integration notes give. Only the three new flops join it.
+     - Cell
+     - Count
+     - Use
+   * - ``nand2``, ``nor2``
+     - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - general logic
+   * - ``inv``
+     - ``INVx1``
+     - 2
+     - inversion, and the select inverter of a 2:1 mux
+   * - ``aoi22``, ``oai22``
+     - ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+     - two-level logic in one cell
+   * - ``xor2``, ``xnor2``
+     - ``XOR2xp5``, ``XNOR2xp5``
+     - 1 each
+     - compares and parity
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - a 2:1 mux with an inverter, since the library has no MUX2 cell
+   * - ``buf``
+     - ``BUFx4``
+     - 1
+     - drives a long detour back to the endpoint
+   * - ``flop``
+     - ``SDFHx1``
+     - 1
+     - a new register, already on a scan chain and a clock tree
+   * - ``delay``
+     - ``HB4xp67``
+     - 1, 2 or 6
+     - hold delay for a new register's inputs
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1`` (R)
+     - 1 each
+     - constants for the cluster's idle inputs and for a fix
 
-The ECO's views come from its own final database, as the release's do: GDS,
-LEF, netlist, Liberty at SS and FF, SPEF, SDC by mode and the scan chain
-table. The LEF, both Liberty files and the scan chain table are committed
-under ``views/eco1/`` and compared by ``[[rebuilt]]`` in the ECO's
-configuration.
+The logic cells are LVT, like the rest of the block. A fix of ten gates
+and two flops therefore takes parts of two neighbouring clusters, which
+between them hold 22 gates and two flops. The tie cells are the R flavour
+because the flow's tie fanout repair splits every L tie cell.
+
+Hold delay cells
+~~~~~~~~~~~~~~~~
+
+A metal-only fix cannot add hold buffers, so each cluster carries its own.
+The ring node is the costly case. ``ring_clk`` has a specified hold
+uncertainty of 200 ps, and a new ring flop fed by two spare gates from
+another ring flop sees about 15 ps of clock-to-output and gate delay at FF
+beyond what the clock leaves it, so it is about 185 ps short of hold.
+Release 1.2 carries 1,397 hold cells on its 195 ring flops for the same
+reason. An ``HB4xp67`` gives 38 to 45 ps at FF with 1 to 2 fF of load
+(Liberty, LVT FF), or about 36 to 43 ps with the 5% early derate, so one
+such endpoint needs five cells, and a sixth leaves room for the wire and the
+6 ps margin that the goals keep. Clusters within half a base pitch of the
+ring node's registers therefore carry six. A ``clk`` endpoint sees 8 ps of
+hold uncertainty and at most about 27 ps of skew at FF, against a
+clock-to-output and two gates of about 40 ps, so it needs at most one cell,
+and the clusters in the search and the report, where a fix is most likely,
+carry two. Every other cluster carries one.
+
+Pitch and reach
+~~~~~~~~~~~~~~~
+
+A spare gate is generally not next to the logic it joins, so a fix routes
+out to a cluster and back. The pitch follows from how much setup slack the
+endpoints of the search, the report and the ring node have for that detour.
+``flow/report_spare_reach.tcl`` times the detour with OpenSTA at SS (two
+``NAND2xp5`` in a row, from a ``BUFx4`` driver into a scan flop's D, wire
+estimated with the platform's signal RC and the constraints' OCV derate)
+and measures every endpoint's setup slack at SS on the final database.
+
+.. list-table:: Setup slack at SS of the endpoints a fix may touch (ps)
+   :header-rows: 1
+
+   * - Unit
+     - Endpoints
+     - Least
+     - 10th percentile
+     - Median
+   * - search
+     - 840
+     - 40.1
+     - 223.7
+     - 613.6
+   * - report
+     - 139
+     - 19.1
+     - 361.1
+     - 551.7
+   * - ring node
+     - 183
+     - 294.1
+     - 792.3
+     - 4,458.4
+
+The figures above are release 1.2's final database (run r15), which the
+field was designed from. The run record of release 2.0 gives the same
+table on the 2.0 database.
+
+.. list-table:: Two-gate detour at SS
+   :header-rows: 1
+
+   * - Distance to the cluster (one way)
+     - Added delay
+   * - 0 um
+     - 24.4 ps
+   * - 10 um
+     - 58.6 ps
+   * - 20 um
+     - 94.8 ps
+   * - 30 um
+     - 132.8 ps
+   * - 50 um
+     - 211.2 ps
+   * - 100 um
+     - 428.3 ps
+
+So an endpoint at the median slack of the search can take a detour of
+137 um one way, which is most of the die, and one at its 10th percentile
+53 um. The report's are 125 and 85 um, and the ring node reaches over the
+whole die. The typical endpoint therefore does not set the pitch. The tail
+does. We want an endpoint with about 95 ps of slack to reach the nearest
+cluster anywhere in the logic band, and one with about 60 ps in the units
+where a fix is most likely. A rectangular grid of 24 by 18.4 um (one
+cluster per 442 um2) puts every point within 21 um (Manhattan) of a grid
+point, which costs 95 ps. Inside the search, the report and the ring
+node a second grid halves the pitch both ways, so no point is more than
+about 11 um from a cluster (59 ps). A fix of ten gates takes two clusters,
+and the second nearest lies at most one pitch further on. Where a detour
+is long, the spare ``BUFx4`` drives the return wire and takes about a third
+off the wire's share.
+
+Some endpoints are beyond any metal-only fix. Two spare gates with no
+detour at all take 24.4 ps, so an endpoint with less slack than that plus
+the 13.2 ps that the setup goal keeps cannot take two more gates: the
+report's ``m_axis_tlast`` (19.1 ps) is one. Paths within about 60 ps of the
+goal need a cluster right beside them, which the grid does not promise:
+the search's running-best compare-select loop (``no_less``, 40.1 ps) and
+the most loaded ``decode`` power bits (59 to 66 ps) are examples. A fix on
+these needs new base layers, or has to take its gates from the side of the
+path that has slack.
+
+Placement of the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` runs after global placement and before the scan stitch
+and detailed placement. It reads the macros, the rows and the slice sites
+from the placed design and lays out the cluster points.
+
+* The base grid covers the logic band from the west edge to the east strip.
+* The east strip gets one column of points at its centre, one every 18.4 um,
+  and one every 9.2 um beside the report and the ring node.
+* Each pin channel gets two points beside its read registers.
+* Inside the search, the report and the ring node, taken as the 5th to 95th
+  percentile box of their placed registers, the grid's half-pitch points
+  are added.
+
+Each point then moves, in steps of two sites and one row, to the nearest
+box of 3 by 1.1 um that is clear of the macros and their keep-out and of
+every slice column (the channels' read-register columns among them). The
+cells are set in rows inside that box, snapped to the site grid, and
+detailed placement legalizes them with the rest. On the dev build the field
+came to 50 clusters: 32 base clusters with one delay cell, 12 in the search
+and the report with two, and 6 at the ring node with six.
+
+.. list-table:: Size of the field
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - A cluster without delay cells
+     - 16 cells, 1.44 um2
+   * - Delay cells
+     - 0.10 um2 each
+   * - Field (50 clusters, 92 delay cells)
+     - 81.6 um2, about 1.36% of the logic's 6,005 um2
+   * - Budget
+     - at most 1.5% of the logic's cell area (about 90 um2), and the
+       utilization goal of 55.5 to 56.5%
+
+Connections
+~~~~~~~~~~~
+
+Every spare is named ``spare_cNN_KIND_I`` by its cluster, and the tie cells
+``spare_cNN_tielo`` and ``spare_cNN_tiehi`` drive the nets ``spare_cNN_low``
+and ``spare_cNN_high``, so a later ECO script finds them by query. Gate
+inputs sit on the cluster's tie nets (NAND2, AOI22, XNOR2 and AO22 inputs
+high, the rest low), and outputs are left open. A tie connection is a plain
+routed wire to the tie cell's output, so a fix cuts it and connects the pin
+elsewhere in metal. The gates, tie cells and tie nets are held
+(``dont_touch``) from their stage on, so repair, resizing and the router's
+cleanup leave them alone.
+
+The spare flop has only D tied. Its CLK goes on the ungated ``clk`` root
+net (ring clusters: the ring clock mux's output) before the tree is built,
+so the tree builder gives it a leaf like any free-running register, and a
+fix that takes it into use changes none of the tree's cells. Its SI, SE and
+QN join the scan stitch, so the flop is already tested and the chains need
+no new base layers. The tree builder and the restitch cannot connect a held
+instance (ODB-0370), so the flops are held only once the tree and the
+restitch stand. Every scan script counts spare and functional flops apart,
+and the chains still hold 16 chains within 10 flops with every functional
+flop on one.
+
+``views/srsa_spares.tsv`` lists every spare with its kind, cluster, cell,
+place and the net on each input, for the team that makes the next fix.
+``flow/check_spares.tcl`` measures the field on the final database (count
+and area by kind, delay cells per cluster, the logic's area without the
+spares, and the distance from every functional register to the nearest
+complete cluster) and holds it to the bounds below.
+
+.. list-table:: Bounds on the field
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+   * - Spare area
+     - at most 1.5% of the logic's cell area
+   * - Logic cell area without spares
+     - at most 6,050 um2
+   * - Delay cells
+     - at least one in every cluster, six in every cluster that serves the
+       ring node
+   * - Reach
+     - every functional register within 30 um of a complete cluster, and
+       every ring register within 30 um of a cluster with six delay cells

@@ -44,7 +44,7 @@ set base_origin_y 9.5
 set cluster_width 3.0
 set keep_macro 2.5
 set keep_slice 1.5
-set read_sites_top 94.0
+set channel_pitch 23.0
 
 # core, macros and pin channels
 set core [$block getCoreArea]
@@ -94,9 +94,10 @@ close $sites
 set flop_width [expr {[[$db findMaster SDFHx1_ASAP7_75t_L] getWidth] / double($units)}]
 
 # A cluster box is free if it lies in the core, clear of the macros and
-# their keep-out, of the read-register sites and of every slice column.
+# their keep-out and of every slice column, the channels' read registers
+# among them.
 proc box_free {x0 y0 x1 y1} {
-    global core_box macros channels slices keep_macro keep_slice read_sites_top flop_width band_top
+    global core_box macros slices keep_macro keep_slice flop_width
     lassign $core_box cx0 cy0 cx1 cy1
     if {$x0 < $cx0 + 1.0 || $y0 < $cy0 + 1.0 || $x1 > $cx1 - 1.0 || $y1 > $cy1 - 1.0} {
         return 0
@@ -104,12 +105,6 @@ proc box_free {x0 y0 x1 y1} {
     foreach macro $macros {
         lassign $macro mx0 my0 mx1 my1
         if {$x1 > $mx0 - $keep_macro && $x0 < $mx1 + $keep_macro && $y1 > $my0 - $keep_macro && $y0 < $my1 + $keep_macro} {
-            return 0
-        }
-    }
-    foreach channel $channels {
-        lassign $channel chx0 chx1
-        if {$x1 > $chx0 && $x0 < $chx1 && $y1 > $band_top - $keep_macro && $y0 < $read_sites_top} {
             return 0
         }
     }
@@ -227,10 +222,12 @@ for {set y [expr {$cy0 + $base_origin_y}]} {$y < $cy1} {set y [expr {$y + $base_
     incr step
 }
 
-# pin channels above the read registers
+# pin channels, beside the read registers
 foreach channel $channels {
     lassign $channel chx0 chx1
-    lappend points [list [expr {($chx0 + $chx1) / 2.0}] [expr {($read_sites_top + $cy1) / 2.0}] base]
+    foreach step {0 1} {
+        lappend points [list [expr {($chx0 + $chx1) / 2.0}] [expr {$band_top + $base_pitch_y / 2.0 + $step * $channel_pitch}] base]
+    }
 }
 
 # A point that falls on a slice column or a keep-out moves along x to the
