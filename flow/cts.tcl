@@ -400,18 +400,6 @@ hang $mux_input "$ring_clock_mux_cell/A1" [tree_drivers $x $y [expr {250 * [$blo
 # 2,200 of 4,362).
 source $flow_dir/scan_restitch.tcl
 
-# Spare flops held from here on
-# The tree builder and the restitch connect them, and neither can connect
-# a held instance (ODB-0370), so they are held only now, like the spare
-# gates since their stage.
-set spare_flops 0
-foreach inst [$block getInsts] {
-    if {[string match spare_c*_flop_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr spare_flops
-    }
-}
-utl::info FLW 108 "$spare_flops spare flops held"
 
 # Port budgets follow the tree
 # The SDC measures the mean arrival at the registers once the tree is

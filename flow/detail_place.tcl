@@ -39,6 +39,14 @@ repair_tie_fanout -separation 0.5 [lindex $tie_high 0]/[lindex $tie_high 1]
 detailed_placement
 optimize_mirroring
 
+# Spares stay where the first legalization put them, so that later
+# placement passes cannot pull a cluster apart.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_c* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement

@@ -14,6 +14,23 @@ foreach vt {L R SL} {
 filler_placement $fill
 global_connect
 
+# Spare flops held from here on
+# The tree builder and the restitch cannot connect a held instance
+# (ODB-0370), and every hold repair up to the ECO stage buffers the scan
+# links at their QN, so the flops are held only once those are done.
+set block [ord::get_db_block]
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_c*_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+if {!$spare_flops} {
+    utl::error FLW 151 "no spare flop found"
+}
+utl::info FLW 152 "$spare_flops spare flops held"
+
 utl::teeStringBegin
 check_placement -verbose
 set placement [utl::teeStringEnd]

@@ -32,10 +32,16 @@ set tie_high_master TIEHIx1_ASAP7_75t_R
 # that both ties have loads and the idle outputs settle.
 set tied_high {nand2 aoi22 xnor2 ao22}
 
-# delay cells by region
-set delays_ring 6
+# delay cells and flop clocks by region
+# A region shared by the report and the ring node gets a flop on each clock.
+set delays_ring 8
+set delays_shared 8
 set delays_dense 2
-set delays_base 1
+set delays_base 2
+set clocks_ring {ring}
+set clocks_shared {ring core}
+set clocks_dense {core}
+set clocks_base {core}
 
 # grid
 set base_pitch_x 24.0
@@ -44,7 +50,6 @@ set base_origin_y 9.5
 set cluster_width 3.0
 set keep_macro 2.5
 set keep_slice 1.5
-set channel_pitch 23.0
 
 # core, macros and pin channels
 set core [$block getCoreArea]
@@ -96,9 +101,16 @@ set flop_width [expr {[[$db findMaster SDFHx1_ASAP7_75t_L] getWidth] / double($u
 # A cluster box is free if it lies in the core, clear of the macros and
 # their keep-out and of every slice column, the channels' read registers
 # among them.
+set taken {}
 proc box_free {x0 y0 x1 y1} {
-    global core_box macros slices keep_macro keep_slice flop_width
+    global core_box macros slices keep_macro keep_slice flop_width taken
     lassign $core_box cx0 cy0 cx1 cy1
+    foreach box $taken {
+        lassign $box tx0 ty0 tx1 ty1
+        if {$x1 > $tx0 - 0.5 && $x0 < $tx1 + 0.5 && $y1 > $ty0 - 0.5 && $y0 < $ty1 + 0.5} {
+            return 0
+        }
+    }
     if {$x0 < $cx0 + 1.0 || $y0 < $cy0 + 1.0 || $x1 > $cx1 - 1.0 || $y1 > $cy1 - 1.0} {
         return 0
     }
@@ -177,30 +189,36 @@ proc inside {x y box {margin 0.0}} {
 # cluster, whose delay cells serve the ring clock's hold uncertainty.
 proc dense_region {x y} {
     global ring_box dense_boxes base_pitch_y
-    if {[inside $x $y $ring_box [expr {$base_pitch_y / 2.0}]]} {
-        return ring
-    }
+    set dense 0
     foreach box $dense_boxes {
         if {[inside $x $y $box]} {
-            return dense
+            set dense 1
         }
     }
-    return ""
+    if {[inside $x $y $ring_box [expr {$base_pitch_y / 2.0}]]} {
+        return [expr {$dense ? "shared" : "ring"}]
+    }
+    return [expr {$dense ? "dense" : ""}]
 }
 
 # cluster points
 # The base grid covers the logic band. Inside the search, the report and
-# the ring node the pitch halves both ways.
+# the ring node the pitch halves both ways, up to the strip's west edge,
+# where the strip's own column takes over.
 lassign $core_box cx0 cy0 cx1 cy1
 set points {}
 for {set y [expr {$cy0 + $base_origin_y}]} {$y < $band_top} {set y [expr {$y + $base_pitch_y}]} {
-    for {set x [expr {$cx0 + $base_pitch_x / 2.0}]} {$x < $strip_left} {set x [expr {$x + $base_pitch_x}]} {
+    for {set x [expr {$cx0 + $base_pitch_x / 2.0}]} {$x < $strip_left + $cluster_width} {set x [expr {$x + $base_pitch_x}]} {
         set region [dense_region $x $y]
-        lappend points [list $x $y [expr {$region eq "" ? "base" : $region}]]
+        if {$x < $strip_left} {
+            lappend points [list $x $y [expr {$region eq "" ? "base" : $region}]]
+        } elseif {$region ne ""} {
+            lappend points [list $x $y $region]
+        }
         foreach {dx dy} {0.5 0.0 0.0 0.5 0.5 0.5} {
             set mid_x [expr {$x + $dx * $base_pitch_x}]
             set mid_y [expr {$y + $dy * $base_pitch_y}]
-            if {$mid_x > $strip_left || $mid_y > $band_top} continue
+            if {$mid_x > $strip_left + $cluster_width || $mid_y > $band_top} continue
             set region [dense_region $mid_x $mid_y]
             if {$region ne ""} {
                 lappend points [list $mid_x $mid_y $region]
@@ -222,12 +240,16 @@ for {set y [expr {$cy0 + $base_origin_y}]} {$y < $cy1} {set y [expr {$y + $base_
     incr step
 }
 
-# pin channels, beside the read registers
+# pin channels, just above the read registers
 foreach channel $channels {
     lassign $channel chx0 chx1
-    foreach step {0 1} {
-        lappend points [list [expr {($chx0 + $chx1) / 2.0}] [expr {$band_top + $base_pitch_y / 2.0 + $step * $channel_pitch}] base]
+    set read_top $band_top
+    dict for {sx range} $slices {
+        if {$sx > $chx0 && $sx < $chx1} {
+            set read_top [expr {max($read_top, [lindex $range 1])}]
+        }
     }
+    lappend points [list [expr {($chx0 + $chx1) / 2.0}] [expr {$read_top + $keep_slice + 3 * $row_height}] base]
 }
 
 # A point that falls on a slice column or a keep-out moves along x to the
@@ -236,12 +258,15 @@ set clusters {}
 set dropped 0
 foreach point $points {
     lassign $point x y region
-    set spot [free_spot $x $y $cluster_width [expr {4 * $row_height}]]
+    set height [expr {($region in {ring shared} ? 5 : 4) * $row_height}]
+    set spot [free_spot $x $y $cluster_width $height]
     if {$spot eq ""} {
         incr dropped
         continue
     }
-    lappend clusters [list {*}$spot $region]
+    lassign $spot x0 y0
+    lappend taken [list $x0 $y0 [expr {$x0 + $cluster_width}] [expr {$y0 + $height}]]
+    lappend clusters [list $x0 $y0 $region]
 }
 
 # cells of each cluster, row by row from the box's lower left corner
@@ -269,8 +294,12 @@ foreach cluster $clusters {
     lappend cells $tie
 
     set delays [set delays_$region]
+    set clocks [set clocks_$region]
     foreach {kind master count} [concat $kinds [list delay $delay_master $delays]] {
         set cell [$db findMaster $master]
+        if {$kind eq "flop"} {
+            set count [llength $clocks]
+        }
         for {set index 0} {$index < $count} {incr index} {
             set inst [odb::dbInst_create $block $cell ${name}_${kind}_$index]
             foreach iterm [$inst getITerms] {
@@ -279,7 +308,7 @@ foreach cluster $clusters {
                 if {$kind eq "flop"} {
                     switch $pin {
                         D { $iterm connect $low }
-                        CLK { $iterm connect [expr {$region eq "ring" ? $clock_ring : $clock_core}] }
+                        CLK { $iterm connect [set clock_[lindex $clocks $index]] }
                     }
                 } elseif {$kind in $tied_high} {
                     $iterm connect $high
