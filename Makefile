@@ -256,6 +256,15 @@ read-views: views
 read-views-negative: views
 	$(ROOT)/tests/views/run_negative.sh $(VIEWS) $(BUILD)
 
+# The top level places two instances against release 1.2's LEF, so the
+# new LEF keeps its boundary.
+.PHONY: check-boundary check-boundary-negative
+check-boundary: views
+	python3 $(ROOT)/tests/views/check_boundary.py $(VIEWS)/srsa.lef
+
+check-boundary-negative: views
+	$(ROOT)/tests/views/boundary_negative.sh $(VIEWS)/srsa.lef
+
 # ---------------------------------------------------------------------------
 # Restored build folders
 # ---------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 """Damages one hand-off view in a copy of the views folder, for the negative
-tests of tests/views/read_views.sh.
+tests of tests/views/read_views.sh and tests/views/check_boundary.py.
 
     damage.py CASE FOLDER
 """
@@ -37,6 +37,12 @@ def lef_pin_layer(text, pin, old, new):
     start = text.index(f"  PIN {pin}\n")
     end = text.index(f"  END {pin}\n", start)
     return text[:start] + text[start:end].replace(f"LAYER {old} ;", f"LAYER {new} ;") + text[end:]
+
+
+def lef_pin_span(text, pin):
+    start = text.index(f"  PIN {pin}\n")
+    end = text.index(f"  END {pin}\n", start) + len(f"  END {pin}\n")
+    return start, end
 
 
 def main():
@@ -108,6 +114,38 @@ def main():
             fields[7] = "no\n" if fields[7] == "yes\n" else "yes\n"
             lines[first] = "\t".join(fields)
         scan.write_text("".join(lines))
+    elif case == "boundary_pin_moved":
+        text = lef.read_text()
+        start, end = lef_pin_span(text, "clk")
+        block = re.sub(r"RECT  ([\d.]+) ", lambda match: f"RECT  {float(match.group(1)) + 0.048:g} ", text[start:end], count=1)
+        block = re.sub(r"(RECT  [\d.]+ [\d.]+ )([\d.]+) ", lambda match: f"{match.group(1)}{float(match.group(2)) + 0.048:g} ",
+                       block, count=1)
+        lef.write_text(text[:start] + block + text[end:])
+    elif case == "boundary_pin_renamed":
+        text = lef.read_text()
+        start, end = lef_pin_span(text, "m_axis_tvalid")
+        lef.write_text(text[:start] + text[start:end].replace("m_axis_tvalid", "m_axis_valid") + text[end:])
+    elif case == "boundary_pin_order":
+        text = lef.read_text()
+        first, second = lef_pin_span(text, "ring_in_valid"), lef_pin_span(text, "ring_out_valid")
+        lef.write_text(text[:first[0]] + text[second[0]:second[1]] + text[first[1]:second[0]] + text[first[0]:first[1]]
+                       + text[second[1]:])
+    elif case == "boundary_size":
+        lef.write_text(lef.read_text().replace("SIZE 226 BY 141 ;", "SIZE 226.216 BY 141 ;", 1))
+    elif case == "boundary_obstruction":
+        text = lef.read_text()
+        obstructions = text.index("  OBS\n")
+        damaged = text[obstructions:].replace("    LAYER M4 ;\n     RECT  0 0 226 140.729 ;",
+                                              "    LAYER M4 ;\n     RECT  0 0 226 141 ;", 1)
+        lef.write_text(text[:obstructions] + damaged)
+    elif case == "boundary_unread":
+        text = lef.read_text()
+        start, end = lef_pin_span(text, "clk")
+        lef.write_text(text[:start] + text[start:end].replace("    USE SIGNAL ;\n", "    USE SIGNAL ;\n    ANTENNAGATEAREA 0.1 ;\n", 1)
+                       + text[end:])
+    elif case == "boundary_truncated":
+        text = lef.read_text()
+        lef.write_text(text[: text.index("  OBS\n")])
     else:
         raise ValueError(f"unknown case {case}")
 
