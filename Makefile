@@ -304,6 +304,20 @@ check-clocks: $(BUILD)/17_final.odb
 check-negative: $(BUILD)/17_final.odb
 	$(ROOT)/tests/checks/run_negative.sh
 
+# Spare field of release 2.0. The negative test of a database from before
+# the spare stage takes SPARES_FIELD=synthetic.
+.PHONY: check-spares check-spares-negative spare-reach
+check-spares: $(BUILD)/17_final.odb
+	$(OPENROAD) $(FLOW)/check_spares.tcl
+
+check-spares-negative: $(BUILD)/17_final.odb
+	$(ROOT)/tests/checks/spares_negative.sh
+
+# Setup slack of the search, report and ring node registers at SS on the
+# sign-off parasitics, and the detour two spare gates can take on it
+spare-reach: $(BUILD)/17_final.odb
+	$(OPENROAD) $(FLOW)/report_spare_reach.tcl
+
 # ---------------------------------------------------------------------------
 # Own simulations of netlist and RTL
 # ---------------------------------------------------------------------------

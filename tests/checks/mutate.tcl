@@ -1,4 +1,5 @@
-# Bad copies of a database for the negative tests of our own final checks.
+# Bad copies of a database for the negative tests of our own final and
+# spare checks, and a spare field for a database from before the spares.
 # MUTATION names the fault, SOURCE_DB and TARGET_DB the databases.
 source [file dirname [info script]]/../../flow/settings.tcl
 set input $::env(SOURCE_DB)
@@ -52,6 +53,130 @@ proc sram_of_bank {bank} {
         }
     }
     utl::error FLW 122 "no SRAM of bank $bank"
+}
+
+# standard cells but spares, taps, fill and decap
+proc logic_area {} {
+    global block
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] || [string match spare_* [$inst getName]]} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    return $area
+}
+
+# spares by cluster, in the order of their names
+proc spare_clusters {} {
+    global block
+    set clusters [dict create]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        if {[regexp {^spare_c(\d\d)_} [$inst getName] -> cluster]} {
+            dict lappend clusters $cluster $inst
+        }
+    }
+    if {![dict size $clusters]} {
+        utl::error FLW 125 "no spare cells"
+    }
+    return $clusters
+}
+
+proc spare_kind {inst} {
+    regexp {^spare_c\d\d_([a-z0-9]+)} [$inst getName] -> kind
+    return $kind
+}
+
+proc delay_count {members} {
+    return [llength [lsearch -all -inline -regexp [lmap inst $members {$inst getName}] {_delay_}]]
+}
+
+proc centroid {members} {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    return [list [expr {round($x / [llength $members])}] [expr {round($y / [llength $members])}]]
+}
+
+# A spare cell at x y with its inputs on a tie net of the cluster
+proc add_spare {cluster name master_name x y} {
+    global block
+    set inst [odb::dbInst_create $block [find_master $master_name] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set low [$block findNet spare_c${cluster}_low]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $low
+        }
+    }
+    return $inst
+}
+
+# Spare clusters as the spare stage lays them out, for a database without
+# spares: one cluster at a register that no earlier cluster has within
+# 24 um, taken from south-west to north-east, with six delay cells in the
+# east strip and one elsewhere.
+proc spare_field {} {
+    global block dbu east_strip
+    set kinds {
+        nand2 NAND2xp5_ASAP7_75t_L 2 nor2 NOR2xp33_ASAP7_75t_L 2 inv INVx1_ASAP7_75t_L 2
+        aoi22 AOI22xp5_ASAP7_75t_L 1 oai22 OAI22xp5_ASAP7_75t_L 1 xor2 XOR2xp5_ASAP7_75t_L 1
+        xnor2 XNOR2xp5_ASAP7_75t_L 1 ao22 AO22x1_ASAP7_75t_L 1 buf BUFx4_ASAP7_75t_L 1
+    }
+    set registers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} continue
+        set box [$inst getBBox]
+        lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set seeds {}
+    foreach register [lsort -integer -index 1 [lsort -integer -index 0 $registers]] {
+        lassign $register x y
+        set covered 0
+        foreach seed $seeds {
+            if {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1]) <= 24 * $dbu} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend seeds $register
+        }
+    }
+    set die [$block getDieArea]
+    set clock [[$block findBTerm clk] getNet]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set count 0
+    foreach seed $seeds {
+        set cluster [format %02d $count]
+        incr count
+        lassign $seed x y
+        set low [odb::dbNet_create $block spare_c${cluster}_low]
+        set high [odb::dbNet_create $block spare_c${cluster}_high]
+        set tie [add_spare $cluster spare_c${cluster}_tielo TIELOx1_ASAP7_75t_R $x $y]
+        [$tie findITerm L] connect $low
+        set tie [add_spare $cluster spare_c${cluster}_tiehi TIEHIx1_ASAP7_75t_R $x $y]
+        [$tie findITerm H] connect $high
+        set delays [expr {$x > [$die xMax] - $east_strip * $dbu ? 6 : 1}]
+        foreach {kind master number} [concat $kinds [list delay HB4xp67_ASAP7_75t_L $delays]] {
+            for {set index 0} {$index < $number} {incr index} {
+                add_spare $cluster spare_c${cluster}_${kind}_$index $master $x $y
+            }
+        }
+        set flop [add_spare $cluster spare_c${cluster}_flop_0 SDFHx1_ASAP7_75t_L $x $y]
+        foreach {pin net} [list CLK $clock SE $scan_enable SI [odb::dbNet_create $block spare_c${cluster}_scan_in] \
+                               QN [odb::dbNet_create $block spare_c${cluster}_scan_out]] {
+            [$flop findITerm $pin] disconnect
+            [$flop findITerm $pin] connect $net
+        }
+    }
+    return $count
 }
 
 switch $mutation {
@@ -213,6 +338,121 @@ switch $mutation {
         }
         $pin connect $net
         puts "four delay cells ahead of [$gate getName]"
+    }
+    spare_field {
+        puts "[spare_field] spare clusters added"
+    }
+    spares_removed {
+        foreach inst [concat {*}[dict values [spare_clusters]]] {
+            odb::dbInst_destroy $inst
+        }
+        puts "every spare cell removed"
+    }
+    spare_name {
+        # a kind that the table does not know
+        set cluster [lindex [dict keys [spare_clusters]] 0]
+        lassign [centroid [dict get [spare_clusters] $cluster]] x y
+        add_spare $cluster spare_c${cluster}_mux2_0 AO22x1_ASAP7_75t_L $x $y
+        puts "spare_c${cluster}_mux2_0 added"
+    }
+    spare_ties {
+        set cluster [lindex [dict keys [spare_clusters]] 0]
+        set inst [lsearch -inline -glob [lmap inst [dict get [spare_clusters] $cluster] {$inst getName}] *_nand2_0]
+        [[$block findInst $inst] findITerm B] disconnect
+        puts "$inst/B left open"
+    }
+    spare_area {
+        # spare NAND gates of 3% of the logic area at one cluster's centroid
+        set cluster [lindex [dict keys [spare_clusters]] 0]
+        lassign [centroid [dict get [spare_clusters] $cluster]] x y
+        set master [find_master NAND2xp5_ASAP7_75t_L]
+        set count [expr {int(ceil(0.03 * [logic_area] / ([$master getWidth] * double([$master getHeight]))))}]
+        for {set index 0} {$index < $count} {incr index} {
+            add_spare $cluster spare_c${cluster}_nand2_[expr {100 + $index}] NAND2xp5_ASAP7_75t_L $x $y
+        }
+        puts "$count spare NAND gates added to cluster $cluster"
+    }
+    logic_area {
+        # unplaced logic buffers to 100 um2 over the bound
+        set master [find_master BUFx24_ASAP7_75t_L]
+        set count [expr {max(0, int(ceil((6150.0 * $dbu * $dbu - [logic_area]) / ([$master getWidth] * double([$master getHeight])))))}]
+        for {set index 0} {$index < $count} {incr index} {
+            odb::dbInst_create $block $master "negative_pad_$index"
+        }
+        puts "$count logic buffers added"
+    }
+    spare_flop {
+        set cluster [lindex [dict keys [spare_clusters]] 0]
+        foreach inst [dict get [spare_clusters] $cluster] {
+            if {[spare_kind $inst] eq "flop"} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        puts "flop of cluster $cluster removed"
+    }
+    spare_delay {
+        # the delay cells of the first cluster with fewer than six
+        dict for {cluster members} [spare_clusters] {
+            if {[delay_count $members] >= 6} continue
+            foreach inst $members {
+                if {[spare_kind $inst] eq "delay"} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+            puts "delay cells of cluster $cluster removed"
+            break
+        }
+    }
+    ring_delay {
+        # every cluster with six delay cells or more keeps five
+        dict for {cluster members} [spare_clusters] {
+            set delays [lsearch -all -inline -regexp [lmap inst $members {$inst getName}] {_delay_}]
+            foreach name [lrange $delays 5 end] {
+                odb::dbInst_destroy [$block findInst $name]
+            }
+        }
+        puts "delay cells cut to five a cluster"
+    }
+    spare_far {
+        # The cluster nearest to most registers goes to the die's far corner,
+        # with every other cluster of fewer than six delay cells within 70 um.
+        set clusters [spare_clusters]
+        set centres [dict create]
+        dict for {cluster members} $clusters {
+            if {[delay_count $members] < 6} {
+                dict set centres $cluster [centroid $members]
+            }
+        }
+        set served [dict create]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} continue
+            lassign [centroid [list $inst]] x y
+            set best ""
+            set distance 0
+            dict for {cluster centre} $centres {
+                set here [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$best eq "" || $here < $distance} {
+                    set best $cluster
+                    set distance $here
+                }
+            }
+            dict incr served $best
+        }
+        set busiest [lindex [lsort -stride 2 -index 1 -integer -decreasing $served] 0]
+        lassign [dict get $centres $busiest] busy_x busy_y
+        set die [$block getDieArea]
+        set far_x [expr {$busy_x - [$die xMin] > [$die xMax] - $busy_x ? [$die xMin] : [$die xMax] - 2 * $dbu}]
+        set far_y [expr {$busy_y - [$die yMin] > [$die yMax] - $busy_y ? [$die yMin] : [$die yMax] - $dbu}]
+        set moved {}
+        dict for {cluster centre} $centres {
+            if {abs([lindex $centre 0] - $busy_x) + abs([lindex $centre 1] - $busy_y) > 70 * $dbu} continue
+            foreach inst [dict get $clusters $cluster] {
+                $inst setLocation $far_x $far_y
+            }
+            lappend moved $cluster
+        }
+        puts "clusters $moved moved to [expr {$far_x / $dbu}] [expr {$far_y / $dbu}]"
     }
     default {
         utl::error FLW 123 "unknown mutation $mutation"
