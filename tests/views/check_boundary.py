@@ -1,11 +1,9 @@
-"""Holds a new abstract LEF of the block to the boundary that the top level
-placed against: release 1.2's LEF, committed under views/release_1.2/.
+"""Holds a new abstract LEF of the block to release 1.2's, which the top
+level placed two instances against.
 
     check_boundary.py NEW_LEF [--reference LEF]
 
-Only the comment line at the head may differ. Pins (names, order,
-direction, use, shape, layers and every rectangle), the macro's outline
-statements and each layer's obstruction extent must be equal.
+Only the comment line at the head may differ.
 """
 import argparse
 import sys
