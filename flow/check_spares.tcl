@@ -1,5 +1,4 @@
-# Holds the field of spare cells to its plan: kinds, ties, area, delay
-# cells and the distance from the registers to a complete cluster.
+# Holds the field of spare cells to the block's targets.
 # CHECK_DB names another database, CHECK_REPORT another report file; the
 # bounds below take their SPARES_* environment variable when it is set.
 source [file dirname [info script]]/settings.tcl
@@ -106,6 +105,7 @@ foreach inst [$block getInsts] {
         continue
     }
     incr spare_count
+    set spare_area [expr {$spare_area + [area $master]}]
     if {![regexp {^spare_c(\d\d)_(\w+?)(?:_(\d+))?$} $name -> cluster kind index]
         || ![dict exists $masters $kind] || (($index eq "") != ($kind in {tielo tiehi}))} {
         lappend bad_names $name
@@ -121,7 +121,6 @@ foreach inst [$block getInsts] {
     dict lappend clusters $cluster [list $inst $kind]
     dict incr kind_count $kind
     dict set kind_area $kind [expr {([dict exists $kind_area $kind] ? [dict get $kind_area $kind] : 0.0) + [area $master]}]
-    set spare_area [expr {$spare_area + [area $master]}]
     lappend spares [list $inst $cluster $kind]
 }
 verdict spares [expr {$spare_count && ![llength $bad_names] && ![llength $wrong_masters] && ![llength $unplaced]}] \
@@ -170,7 +169,7 @@ foreach {kind master count} $spare_kinds {
         [expr {[dict exists $kind_count $kind] ? [dict get $kind_count $kind] : 0}] \
         [expr {[dict exists $kind_area $kind] ? [dict get $kind_area $kind] : 0.0}]]
 }
-note [format "%-6s %-22s %6d %9.2f" total "" $spare_count $spare_area]
+note [format "%-6s %-22s %6d %9.2f" total "with any off the table" $spare_count $spare_area]
 note ""
 set share [expr {$logic_area > 0.0 ? 100.0 * $spare_area / $logic_area : 100.0}]
 verdict spare_area [expr {$spare_count && $share <= $area_share_max}] \
@@ -185,7 +184,8 @@ set complete {}
 set incomplete {}
 set short_delay {}
 set ring_clusters {}
-dict for {cluster members} $clusters {
+foreach cluster [lsort [dict keys $clusters]] {
+    set members [dict get $clusters $cluster]
     set x 0.0
     set y 0.0
     set have [dict create]
@@ -247,6 +247,8 @@ foreach cell [all_registers -clock ring_clk -cells] {
 }
 set registers 0
 set ring_registers 0
+set far_registers 0
+set far_ring_registers 0
 set worst [list -1.0 "" ""]
 set worst_ring [list -1.0 "" ""]
 foreach inst [$block getInsts] {
@@ -257,18 +259,24 @@ foreach inst [$block getInsts] {
     if {$distance > [lindex $worst 0]} {
         set worst [list $distance [$inst getName] $cluster]
     }
+    if {$distance > $register_reach_max} {
+        incr far_registers
+    }
     if {[string match u_ring.* [$inst getName]] || [dict exists $ring_names [$inst getName]]} {
         incr ring_registers
         lassign [nearest [centre $inst] $ring_clusters] distance cluster
         if {$distance > [lindex $worst_ring 0]} {
             set worst_ring [list $distance [$inst getName] $cluster]
         }
+        if {$distance > $ring_reach_max} {
+            incr far_ring_registers
+        }
     }
 }
 lassign $worst distance name cluster
 if {[llength $complete]} {
-    set detail [format "%.1f um (at most %.1f) from %s to the nearest complete cluster %s, over %d registers" \
-        $distance $register_reach_max $name $cluster $registers]
+    set detail [format "%.1f um (at most %.1f) from %s to the nearest complete cluster %s, %d of %d registers farther than the bound" \
+        $distance $register_reach_max $name $cluster $far_registers $registers]
 } else {
     set detail "no complete cluster for $registers registers"
 }
@@ -276,11 +284,14 @@ verdict register_reach [expr {$registers && [llength $complete] && $distance <= 
 lassign $worst_ring distance name cluster
 if {[llength $ring_clusters]} {
     set detail [format "%.1f um (at most %.1f) from %s to the nearest complete cluster with %d delay cells %s,\
- over %d ring node registers" $distance $ring_reach_max $name $ring_delay_min $cluster $ring_registers]
+ %d of %d ring node registers farther than the bound" $distance $ring_reach_max $name $ring_delay_min $cluster \
+        $far_ring_registers $ring_registers]
 } else {
     set detail "no complete cluster with $ring_delay_min delay cells for $ring_registers ring node registers"
 }
 verdict ring_reach [expr {$ring_registers && [llength $ring_clusters] && $distance <= $ring_reach_max}] $detail
+
+note [expr {$failures ? "spare checks FAIL, $failures failed" : "spare checks PASS"}]
 
 file mkdir [file dirname $report_file]
 set report [open $report_file w]

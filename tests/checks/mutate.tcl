@@ -117,10 +117,11 @@ proc add_spare {cluster name master_name x y} {
     return $inst
 }
 
-# Spare clusters as the spare stage lays them out, for a database without
-# spares: one cluster at a register that no earlier cluster has within
-# 24 um, taken from south-west to north-east, with six delay cells in the
-# east strip and one elsewhere.
+# Spare clusters for a database without spares, each cluster's cells
+# stacked on one spot, which is all the spare checks read: a cluster at
+# each register that no earlier cluster has within 24 um, taken from south
+# to north and west to east, with six delay cells in the east strip and
+# one elsewhere.
 proc spare_field {} {
     global block dbu east_strip
     set kinds {
@@ -177,6 +178,21 @@ proc spare_field {} {
         }
     }
     return $count
+}
+
+# The spare stage marks its cells and tie nets dont_touch, which odb
+# enforces on every edit, so a copy's spares are released first.
+if {[string match spare* $mutation]} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match spare_* [$net getName]]} {
+            $net setDoNotTouch 0
+        }
+    }
 }
 
 switch $mutation {
@@ -403,7 +419,7 @@ switch $mutation {
             break
         }
     }
-    ring_delay {
+    spare_ring_delay {
         # every cluster with six delay cells or more keeps five
         dict for {cluster members} [spare_clusters] {
             set delays [lsearch -all -inline -regexp [lmap inst $members {$inst getName}] {_delay_}]

@@ -107,7 +107,7 @@ spare_area     | spare_area |
 logic_area     | logic_area |
 spare_flop     | complete | register_reach ring_reach
 spare_delay    | delay_cells |
-ring_delay     | ring_reach |
+spare_ring_delay | ring_reach |
 spare_far      | register_reach |
 CASES
 
