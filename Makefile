@@ -261,6 +261,15 @@ read-views: views
 read-views-negative: views
 	$(ROOT)/tests/views/run_negative.sh $(VIEWS) $(BUILD)
 
+# The top level places two instances against release 1.2's LEF, so the
+# new LEF keeps its boundary.
+.PHONY: check-boundary check-boundary-negative
+check-boundary: views
+	python3 $(ROOT)/tests/views/check_boundary.py $(VIEWS)/srsa.lef
+
+check-boundary-negative: views
+	$(ROOT)/tests/views/boundary_negative.sh $(VIEWS)/srsa.lef
+
 # ---------------------------------------------------------------------------
 # Restored build folders
 # ---------------------------------------------------------------------------
@@ -299,6 +308,20 @@ check-clocks: $(BUILD)/17_final.odb
 
 check-negative: $(BUILD)/17_final.odb
 	$(ROOT)/tests/checks/run_negative.sh
+
+# Spare field of release 2.0. The negative test of a database from before
+# the spare stage takes SPARES_FIELD=synthetic.
+.PHONY: check-spares check-spares-negative spare-reach
+check-spares: $(BUILD)/17_final.odb
+	$(OPENROAD) $(FLOW)/check_spares.tcl
+
+check-spares-negative: $(BUILD)/17_final.odb
+	$(ROOT)/tests/checks/spares_negative.sh
+
+# Setup slack of the search, report and ring node registers at SS on the
+# sign-off parasitics, and the detour two spare gates can take on it
+spare-reach: $(BUILD)/17_final.odb
+	$(OPENROAD) $(FLOW)/report_spare_reach.tcl
 
 # ---------------------------------------------------------------------------
 # Own simulations of netlist and RTL
