@@ -381,7 +381,8 @@ SIGNOFF_FLAGS ?=
 sign-off-run: $(BUILD)/srsa_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
-OWN_STEPS := run-excerpt hold-cells final-report read-views read-views-negative check-final check-clocks sram-hold check-negative \
+OWN_STEPS := run-excerpt hold-cells final-report read-views read-views-negative check-boundary check-boundary-negative \
+	check-final check-clocks sram-hold check-negative check-spares check-spares-negative spare-reach \
 	scan-sim scan-sim-negative xprop xprop-negative
 
 # Worst paths from the sign-off run and the global route congestion, for

@@ -690,11 +690,11 @@ one scan flop, its own two tie cells and a number of hold delay cells.
      - drives a long detour back to the endpoint
    * - ``flop``
      - ``SDFHx1``
-     - 1
+     - 1, or 2 where the report and the ring node share a cluster
      - a new register, already on a scan chain and a clock tree
    * - ``delay``
      - ``HB4xp67``
-     - 1, 2 or 6
+     - 8 at the ring node, 2 elsewhere
      - hold delay for a new register's inputs
    * - ``tielo``, ``tiehi``
      - ``TIELOx1``, ``TIEHIx1`` (R)
@@ -712,18 +712,21 @@ Hold delay cells
 A metal-only fix cannot add hold buffers, so each cluster carries its own.
 The ring node is the costly case. ``ring_clk`` has a specified hold
 uncertainty of 200 ps, and a new ring flop fed by two spare gates from
-another ring flop sees about 15 ps of clock-to-output and gate delay at FF
-beyond what the clock leaves it, so it is about 185 ps short of hold.
-Release 1.2 carries 1,397 hold cells on its 195 ring flops for the same
-reason. An ``HB4xp67`` gives 38 to 45 ps at FF with 1 to 2 fF of load
-(Liberty, LVT FF), or about 36 to 43 ps with the 5% early derate, so one
-such endpoint needs five cells, and a sixth leaves room for the wire and the
-6 ps margin that the goals keep. Clusters within half a base pitch of the
-ring node's registers therefore carry six. A ``clk`` endpoint sees 8 ps of
-hold uncertainty and at most about 27 ps of skew at FF, against a
-clock-to-output and two gates of about 40 ps, so it needs at most one cell,
-and the clusters in the search and the report, where a fix is most likely,
-carry two. Every other cluster carries one.
+another ring flop is about 185 ps short of hold at FF. Release 1.2 carries
+1,397 hold cells on its 195 ring flops for the same reason. In a chain of
+delay cells each ``HB4xp67`` drives only the next one's input (about
+0.6 fF), and OpenSTA gives it 29.7 ps at FF on the rising edge with the 5%
+early derate. The 185 ps, the 5.6 ps that the hold goal keeps and up to
+about 27 ps of skew between two ring registers at FF come to about 218 ps,
+which takes eight cells (238 ps). Clusters within half a base pitch of the
+ring node's registers therefore carry eight.
+
+A ``clk`` endpoint sees 8 ps of hold uncertainty and at most about 27 ps
+of skew at FF. A new flop fed straight from a neighbour's output brings
+about 26 ps of clock-to-output and wire, which leaves it about 17 ps short
+with the margin, and two spare gates in the path close most of that. One
+delay cell therefore serves one new ``clk`` register, and every other
+cluster carries two, one for each flop of a fix.
 
 Pitch and reach
 ~~~~~~~~~~~~~~~
@@ -782,30 +785,50 @@ table on the 2.0 database.
    * - 100 um
      - 428.3 ps
 
-So an endpoint at the median slack of the search can take a detour of
-137 um one way, which is most of the die, and one at its 10th percentile
-53 um. The report's are 125 and 85 um, and the ring node reaches over the
-whole die. The typical endpoint therefore does not set the pitch. The tail
-does. We want an endpoint with about 95 ps of slack to reach the nearest
-cluster anywhere in the logic band, and one with about 60 ps in the units
-where a fix is most likely. A rectangular grid of 24 by 18.4 um (one
-cluster per 442 um2) puts every point within 21 um (Manhattan) of a grid
-point, which costs 95 ps. Inside the search, the report and the ring
+The setup goal keeps 13.2 ps, so a fix may spend an endpoint's slack less
+that. An endpoint at the search's median can then take a detour of about
+134 um one way, which is most of the die, and one at its 10th percentile
+about 50 um. The report's are about 122 and 82 um, and the ring node
+reaches over the whole die. The typical endpoint therefore does not set the
+pitch. The tail does. A rectangular grid of 24 by 18.4 um (one cluster per
+442 um2) puts every point within 21 um (Manhattan) of a grid point, which
+costs about 99 ps, so in the logic band every endpoint with 113 ps or more
+can reach its nearest cluster. Inside the search, the report and the ring
 node a second grid halves the pitch both ways, so no point is more than
-about 11 um from a cluster (59 ps). A fix of ten gates takes two clusters,
-and the second nearest lies at most one pitch further on. Where a detour
-is long, the spare ``BUFx4`` drives the return wire and takes about a third
-off the wire's share.
+about 11 um from a grid point, and with the clusters' moves around the
+slice columns no register is more than 20 um from a cluster (95 ps), so an
+endpoint with 108 ps or more reaches it. A fix of ten gates takes two
+clusters, and the second nearest lies at most one pitch further on (about
+45 um in the band, 200 ps). Where a detour is long, the spare ``BUFx4``
+drives the return wire, and a path's own driver, mostly an x1 cell, is
+slower than the ``BUFx4`` of the model, so these reaches are upper bounds
+for a single detour.
 
 Some endpoints are beyond any metal-only fix. Two spare gates with no
-detour at all take 24.4 ps, so an endpoint with less slack than that plus
-the 13.2 ps that the setup goal keeps cannot take two more gates: the
-report's ``m_axis_tlast`` (19.1 ps) is one. Paths within about 60 ps of the
-goal need a cluster right beside them, which the grid does not promise:
-the search's running-best compare-select loop (``no_less``, 40.1 ps) and
-the most loaded ``decode`` power bits (59 to 66 ps) are examples. A fix on
-these needs new base layers, or has to take its gates from the side of the
-path that has slack.
+detour at all take 24.4 ps, so an endpoint with less than 37.6 ps of slack
+cannot take two more gates: the report's ``m_axis_tlast`` handshake
+register (19.1 ps) is one. Endpoints under about 108 ps need a cluster
+nearer than the grid promises: the search's running-best compare-select
+loop (``no_less``, 40.1 ps) and the most loaded ``decode`` power bits (59
+to 66 ps) are examples. A fix on these needs new base layers, or has to
+take its gates from the side of the path that has slack.
+``flow/report_spare_reach.tcl`` lists every endpoint of the three units
+under 150 ps, and the run record gives the count under each threshold on
+the 2.0 database.
+
+A fix of this size
+~~~~~~~~~~~~~~~~~~
+
+``SDFHx1`` has no enable and no reset, and only a QN output. Two new
+report bits that load under an enable and clear on the synchronous reset
+take about three gates each: an ``AOI22`` as the hold mux (fed with the
+flop's own QN and the inverted new value, its output is the next state
+with the right polarity), a ``NOR2`` for the reset, and an inverter for
+the enable shared by both. That is seven gates, which leaves two
+clusters with 15 gates for the logic of the fix. A flop can instead take
+its clock from a nearby gated leaf net, since moving its CLK wire to
+another leaf changes no cell, and then needs no hold mux. Its hold must be
+timed again on that leaf, which the cluster's delay cells serve.
 
 Placement of the clusters
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -815,20 +838,23 @@ and detailed placement. It reads the macros, the rows and the slice sites
 from the placed design and lays out the cluster points.
 
 * The base grid covers the logic band from the west edge to the east strip.
-* The east strip gets one column of points at its centre, one every 18.4 um,
-  and one every 9.2 um beside the report and the ring node.
-* Each pin channel gets two points beside its read registers.
 * Inside the search, the report and the ring node, taken as the 5th to 95th
-  percentile box of their placed registers, the grid's half-pitch points
-  are added.
+  percentile box of their placed registers (the ring node's grown by half
+  a base pitch), the grid's half-pitch points are added, up to the strip's
+  west edge.
+* The east strip gets one column of points at its centre, one every 18.4 um,
+  and one every 9.2 um beside the search, the report and the ring node.
+* Each pin channel gets one point just above its read registers, none
+  among them.
 
 Each point then moves, in steps of two sites and one row, to the nearest
-box of 3 by 1.1 um that is clear of the macros and their keep-out and of
-every slice column (the channels' read-register columns among them). The
-cells are set in rows inside that box, snapped to the site grid, and
-detailed placement legalizes them with the rest. On the dev build the field
-came to 50 clusters: 32 base clusters with one delay cell, 12 in the search
-and the report with two, and 6 at the ring node with six.
+free box of 3 um by four rows (five at the ring node): clear of the macros
+and their keep-out, of every slice column (the channels' read registers
+among them) and of the other clusters. The cells are set in rows inside
+that box, snapped to the site grid. Detailed placement legalizes them with
+the rest, and they are then set FIRM, so no later placement pass pulls a
+cluster apart. A cluster where the report and the ring node overlap gets a
+flop on each clock and the ring node's eight delay cells.
 
 .. list-table:: Size of the field
    :header-rows: 1
@@ -839,11 +865,15 @@ and the report with two, and 6 at the ring node with six.
      - 16 cells, 1.44 um2
    * - Delay cells
      - 0.10 um2 each
-   * - Field (50 clusters, 92 delay cells)
-     - 81.6 um2, about 1.36% of the logic's 6,005 um2
+   * - Field on the dev build (49 clusters: 28 base, 15 search and report,
+       3 ring, 3 shared; 52 flops, 146 delay cells)
+     - 85.5 um2, about 1.42% of the logic's 6,005 um2
    * - Budget
      - at most 1.5% of the logic's cell area (about 90 um2), and the
        utilization goal of 55.5 to 56.5%
+
+The field's power is mainly the clock pins of its flops, which run with the
+free ``clk``, and its leakage. The run record gives its share.
 
 Connections
 ~~~~~~~~~~~
@@ -864,10 +894,17 @@ so the tree builder gives it a leaf like any free-running register, and a
 fix that takes it into use changes none of the tree's cells. Its SI, SE and
 QN join the scan stitch, so the flop is already tested and the chains need
 no new base layers. The tree builder and the restitch cannot connect a held
-instance (ODB-0370), so the flops are held only once the tree and the
-restitch stand. Every scan script counts spare and functional flops apart,
-and the chains still hold 16 chains within 10 flops with every functional
-flop on one.
+instance (ODB-0370), and every hold repair up to the ECO stage may buffer a
+spare flop's scan link at its QN, which a held driver refuses (RSZ-3009 on
+the first dev build). So the flops are held only in the final stage, and
+until then the field check's master test catches a resized one. Every scan
+script counts spare and functional flops apart, and the chains still hold
+16 chains within 10 flops with every functional flop on one.
+
+Release 2.1 itself may only rewire: it connects and disconnects pins of
+``spare_*`` cells and of the cells the fix touches, and adds no cell, no
+repair and no placement. Its own sign-off configuration keeps placement,
+clock tree, ports and outline against release 2.0, fill included.
 
 ``views/srsa_spares.tsv`` lists every spare with its kind, cluster, cell,
 place and the net on each input, for the team that makes the next fix.
@@ -885,9 +922,23 @@ complete cluster) and holds it to the bounds below.
      - at most 1.5% of the logic's cell area
    * - Logic cell area without spares
      - at most 6,050 um2
+   * - Cells
+     - every cluster complete, with the masters of its kinds
    * - Delay cells
-     - at least one in every cluster, six in every cluster that serves the
-       ring node
+     - at least two in every cluster, eight in every cluster with a
+       ``ring_clk`` flop
    * - Reach
-     - every functional register within 30 um of a complete cluster, and
-       every ring register within 30 um of a cluster with six delay cells
+     - every register of the search and the report within 20 um of a
+       complete cluster with a ``clk`` flop, every ring register within
+       20 um of one with a ``ring_clk`` flop and eight delay cells, and
+       every functional register within 60 um of a complete cluster
+
+The half-pitch grid leaves no point more than 10.6 um from a grid point,
+and a cluster moves up to about 8 um from its point to clear the slice
+columns, so a register of the search, the report or the ring node lies
+within 20 um of a cluster (a two-gate detour of about 95 ps). The dev
+build read 16.1 um and 16.9 um. The channels hold one cluster each, at the
+foot of the 45 um above the read registers, so the SRAM enable registers
+at the top of a channel are the farthest from any cluster (48.7 um on the
+dev build), which the 60 um bound covers. They lie outside the units that
+a fix is expected to touch.

@@ -32,15 +32,25 @@ proc bound {name default} {
 }
 set area_share_max [bound SPARES_AREA_SHARE_MAX 1.5]
 set logic_area_max [bound SPARES_LOGIC_AREA_MAX 6050.0]
-set register_reach_max [bound SPARES_REGISTER_REACH_MAX 30.0]
-set ring_reach_max [bound SPARES_RING_REACH_MAX 30.0]
-set ring_delay_min [bound SPARES_RING_DELAY_MIN 6]
-set delay_min [bound SPARES_DELAY_MIN 1]
+set register_reach_max [bound SPARES_REGISTER_REACH_MAX 60.0]
+set unit_reach_max [bound SPARES_UNIT_REACH_MAX 20.0]
+set ring_reach_max [bound SPARES_RING_REACH_MAX 20.0]
+set ring_delay_min [bound SPARES_RING_DELAY_MIN 8]
+set delay_min [bound SPARES_DELAY_MIN 2]
 
-# The ring node's registers are found by their clock, so the constraints
-# are read.
+# The ring node's registers and the spare flops' clocks are found by
+# timing, so the constraints are read.
 set timing 1
 source $flow_dir/load.tcl
+set ::clock_tree_built 1
+set ring_names [dict create]
+foreach cell [all_registers -clock ring_clk -cells] {
+    dict set ring_names [get_full_name $cell] 1
+}
+set core_names [dict create]
+foreach cell [all_registers -clock clk -cells] {
+    dict set core_names [get_full_name $cell] 1
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -179,22 +189,29 @@ verdict logic_area [expr {$logic_area > 0.0 && $logic_area <= $logic_area_max}] 
 
 # clusters
 note ""
-note [format "%-7s %8s %8s %6s %6s %s" cluster x_um y_um cells delay missing]
+note [format "%-7s %8s %8s %6s %6s %-13s %s" cluster x_um y_um cells delay flop_clocks missing]
 set complete {}
 set incomplete {}
 set short_delay {}
 set ring_clusters {}
+set core_clusters {}
 foreach cluster [lsort [dict keys $clusters]] {
     set members [dict get $clusters $cluster]
     set x 0.0
     set y 0.0
     set have [dict create]
+    set ring_flop 0
+    set core_flop 0
     foreach member $members {
         lassign $member inst kind
         lassign [centre $inst] cell_x cell_y
         set x [expr {$x + $cell_x}]
         set y [expr {$y + $cell_y}]
         dict incr have $kind
+        if {$kind eq "flop"} {
+            incr ring_flop [dict exists $ring_names [$inst getName]]
+            incr core_flop [dict exists $core_names [$inst getName]]
+        }
     }
     set x [expr {$x / [llength $members]}]
     set y [expr {$y / [llength $members]}]
@@ -209,21 +226,27 @@ foreach cluster [lsort [dict keys $clusters]] {
         lappend incomplete c$cluster
     } else {
         lappend complete [list $cluster $x $y $delays]
-        if {$delays >= $ring_delay_min} {
+        if {$ring_flop && $delays >= $ring_delay_min} {
             lappend ring_clusters [list $cluster $x $y $delays]
         }
+        if {$core_flop} {
+            lappend core_clusters [list $cluster $x $y $delays]
+        }
     }
-    if {$delays < $delay_min} {
+    if {$delays < $delay_min || ($ring_flop && $delays < $ring_delay_min)} {
         lappend short_delay c$cluster
     }
-    note [format "c%-6s %8.2f %8.2f %6d %6d %s" $cluster $x $y [llength $members] $delays [listed $missing]]
+    set clocks [concat [expr {$core_flop ? "clk" : ""}] [expr {$ring_flop ? "ring_clk" : ""}]]
+    note [format "c%-6s %8.2f %8.2f %6d %6d %-13s %s" $cluster $x $y [llength $members] $delays \
+        [expr {[llength $clocks] ? [join $clocks ,] : "none"}] [listed $missing]]
 }
 note ""
 verdict complete [expr {[dict size $clusters] && ![llength $incomplete]}] \
     "[llength $complete] of [dict size $clusters] clusters hold every kind but delay, incomplete: [listed $incomplete]"
 verdict delay_cells [expr {[dict size $clusters] && ![llength $short_delay]}] \
-    "clusters with fewer than $delay_min delay cells [llength $short_delay] ([listed $short_delay]),\
- [llength $ring_clusters] complete clusters with at least $ring_delay_min"
+    "clusters with fewer than $delay_min delay cells, or fewer than $ring_delay_min beside a ring_clk flop:\
+ [llength $short_delay] ([listed $short_delay]), [llength $ring_clusters] complete clusters with a ring_clk flop\
+ and at least $ring_delay_min, [llength $core_clusters] with a clk flop"
 
 # registers
 proc nearest {point candidates} {
@@ -241,55 +264,51 @@ proc nearest {point candidates} {
     return [list $distance $best]
 }
 
-set ring_names [dict create]
-foreach cell [all_registers -clock ring_clk -cells] {
-    dict set ring_names [get_full_name $cell] 1
+# Every register against the nearest complete cluster, the search's and
+# the report's against one with a clk flop, and the ring node's against one
+# with a ring_clk flop and the ring's delay cells
+proc reach_verdict {name registers clusters bound what} {
+    set worst -1.0
+    set worst_name ""
+    set worst_cluster ""
+    set far 0
+    foreach inst $registers {
+        lassign [nearest [centre $inst] $clusters] distance cluster
+        if {$distance > $worst} {
+            set worst $distance
+            set worst_name [$inst getName]
+            set worst_cluster $cluster
+        }
+        if {$distance > $bound} {
+            incr far
+        }
+    }
+    if {[llength $clusters] && [llength $registers]} {
+        set detail [format "%.1f um (at most %.1f) from %s to %s, %d of %d registers farther" \
+            $worst $bound $worst_name $worst_cluster $far [llength $registers]]
+    } else {
+        set detail "[llength $registers] registers, [llength $clusters] clusters with $what"
+    }
+    verdict $name [expr {[llength $registers] && [llength $clusters] && $worst <= $bound}] "$detail, nearest $what"
 }
-set registers 0
-set ring_registers 0
-set far_registers 0
-set far_ring_registers 0
-set worst [list -1.0 "" ""]
-set worst_ring [list -1.0 "" ""]
+
+set registers {}
+set unit_registers {}
+set ring_registers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} continue
-    incr registers
-    lassign [nearest [centre $inst] $complete] distance cluster
-    if {$distance > [lindex $worst 0]} {
-        set worst [list $distance [$inst getName] $cluster]
-    }
-    if {$distance > $register_reach_max} {
-        incr far_registers
-    }
+    lappend registers $inst
     if {[string match u_ring.* [$inst getName]] || [dict exists $ring_names [$inst getName]]} {
-        incr ring_registers
-        lassign [nearest [centre $inst] $ring_clusters] distance cluster
-        if {$distance > [lindex $worst_ring 0]} {
-            set worst_ring [list $distance [$inst getName] $cluster]
-        }
-        if {$distance > $ring_reach_max} {
-            incr far_ring_registers
-        }
+        lappend ring_registers $inst
+    } elseif {[regexp {^u_(search|report)\.} [$inst getName]]} {
+        lappend unit_registers $inst
     }
 }
-lassign $worst distance name cluster
-if {[llength $complete]} {
-    set detail [format "%.1f um (at most %.1f) from %s to the nearest complete cluster %s, %d of %d registers farther than the bound" \
-        $distance $register_reach_max $name $cluster $far_registers $registers]
-} else {
-    set detail "no complete cluster for $registers registers"
-}
-verdict register_reach [expr {$registers && [llength $complete] && $distance <= $register_reach_max}] $detail
-lassign $worst_ring distance name cluster
-if {[llength $ring_clusters]} {
-    set detail [format "%.1f um (at most %.1f) from %s to the nearest complete cluster with %d delay cells %s,\
- %d of %d ring node registers farther than the bound" $distance $ring_reach_max $name $ring_delay_min $cluster \
-        $far_ring_registers $ring_registers]
-} else {
-    set detail "no complete cluster with $ring_delay_min delay cells for $ring_registers ring node registers"
-}
-verdict ring_reach [expr {$ring_registers && [llength $ring_clusters] && $distance <= $ring_reach_max}] $detail
+reach_verdict register_reach $registers $complete $register_reach_max "complete cluster"
+reach_verdict unit_reach $unit_registers $core_clusters $unit_reach_max "complete cluster with a clk flop"
+reach_verdict ring_reach $ring_registers $ring_clusters $ring_reach_max \
+    "complete cluster with a ring_clk flop and $ring_delay_min delay cells"
 
 note [expr {$failures ? "spare checks FAIL, $failures failed" : "spare checks PASS"}]
 

@@ -407,9 +407,9 @@ switch $mutation {
         puts "flop of cluster $cluster removed"
     }
     spare_delay {
-        # the delay cells of the first cluster with fewer than six
+        # the delay cells of the first cluster with fewer than eight
         dict for {cluster members} [spare_clusters] {
-            if {[delay_count $members] >= 6} continue
+            if {[delay_count $members] >= 8} continue
             foreach inst $members {
                 if {[spare_kind $inst] eq "delay"} {
                     odb::dbInst_destroy $inst
@@ -420,22 +420,22 @@ switch $mutation {
         }
     }
     spare_ring_delay {
-        # every cluster with six delay cells or more keeps five
+        # every cluster with eight delay cells or more keeps seven
         dict for {cluster members} [spare_clusters] {
             set delays [lsearch -all -inline -regexp [lmap inst $members {$inst getName}] {_delay_}]
-            foreach name [lrange $delays 5 end] {
+            foreach name [lrange $delays 7 end] {
                 odb::dbInst_destroy [$block findInst $name]
             }
         }
-        puts "delay cells cut to five a cluster"
+        puts "delay cells cut to seven a cluster"
     }
     spare_far {
         # The cluster nearest to most registers goes to the die's far corner,
-        # with every other cluster of fewer than six delay cells within 70 um.
+        # with every other cluster of fewer than eight delay cells within 70 um.
         set clusters [spare_clusters]
         set centres [dict create]
         dict for {cluster members} $clusters {
-            if {[delay_count $members] < 6} {
+            if {[delay_count $members] < 8} {
                 dict set centres $cluster [centroid $members]
             }
         }
@@ -469,6 +469,31 @@ switch $mutation {
             lappend moved $cluster
         }
         puts "clusters $moved moved to [expr {$far_x / $dbu}] [expr {$far_y / $dbu}]"
+    }
+    spare_unit_far {
+        # Every cluster within 25 um of a search or report register goes to
+        # the die's north-west corner.
+        set points {}
+        foreach inst [$block getInsts] {
+            if {[regexp {^u_(search|report)\.} [$inst getName]] && [[$inst getMaster] isSequential]} {
+                lappend points [centroid [list $inst]]
+            }
+        }
+        set die [$block getDieArea]
+        set moved {}
+        dict for {cluster members} [spare_clusters] {
+            lassign [centroid $members] x y
+            foreach point $points {
+                if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) <= 25 * $dbu} {
+                    foreach inst $members {
+                        $inst setLocation [expr {[$die xMin] + 2 * $dbu}] [expr {[$die yMax] - 2 * $dbu}]
+                    }
+                    lappend moved $cluster
+                    break
+                }
+            }
+        }
+        puts "clusters $moved moved to the north-west corner"
     }
     default {
         utl::error FLW 123 "unknown mutation $mutation"

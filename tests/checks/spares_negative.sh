@@ -100,15 +100,16 @@ while IFS='|' read -r mutation must may; do
         grep -E "^FAIL +$check " "$out/$mutation.txt" | cut -c1-220 | sed 's/^/    /'
     done
 done <<'CASES'
-spares_removed | spares spare_ties spare_area complete delay_cells register_reach ring_reach |
+spares_removed | spares spare_ties spare_area complete delay_cells register_reach unit_reach ring_reach |
 spare_name     | spares |
 spare_ties     | spare_ties |
 spare_area     | spare_area |
 logic_area     | logic_area |
-spare_flop     | complete | register_reach ring_reach
+spare_flop     | complete | register_reach unit_reach ring_reach
 spare_delay    | delay_cells |
-spare_ring_delay | ring_reach |
-spare_far      | register_reach |
+spare_ring_delay | delay_cells ring_reach |
+spare_far      | register_reach | unit_reach
+spare_unit_far | unit_reach | register_reach
 CASES
 
 if [ $failed -ne 0 ]; then
