@@ -588,7 +588,7 @@ model-test:
 cases-test:
 	rm -rf $(CASES_CHECK)
 	python3 tests/gen_cases.py --out $(CASES_CHECK) > /dev/null
-	diff -r --exclude=README.rst --exclude='eco1_*' $(CASES_CHECK) tests/cases
+	diff -r --exclude=README.rst $(CASES_CHECK) tests/cases
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-bench --only lock,design,bench,mutants,coverage
@@ -598,4 +598,4 @@ logic: $(BUILD)/11_placed.odb
 	signoff run $(SIGNOFF_CONFIG) -D database=11_placed --out build/signoff-logic \
 		--only size,structure,crossings,placement,macros,grid
 
-test: model-test cases-test bench eco-model-test eco-cases-test eco-bench report check-floorplan early logic
+test: model-test cases-test bench report check-floorplan early logic

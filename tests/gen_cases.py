@@ -459,6 +459,47 @@ def check_sensitive_user(name, spectra, component, sign, inside):
                 error=error, ranks=[ranks[step][0] for step in (-1, 0, 1)])
 
 
+# Spread-limited flag users
+
+def flat_ports_user(terms):
+    """Every beam of port p carries Walsh code terms[p][0] at I = Q = terms[p][1].
+
+    Each port's candidates are then beams 0 to 3 at one power. Ports on one
+    code are incompatible at every T, ports on different codes are orthogonal.
+    """
+    spectra = silent_user()
+    for port, (code, amplitude) in enumerate(terms):
+        spectrum = walsh_spectrum([(code, amplitude, amplitude)])
+        for beam in range(BEAMS):
+            spectra[port][beam] = spectrum
+    return spectra
+
+
+def skipped_then_failed_user():
+    """Rank 4 has no valid combination, rank 3 fails the spread test on port 2, rank 2 passes."""
+    return flat_ports_user([(1, 2000), (2, 2000), (3, 200), (1, 2000)])
+
+
+def steep_ladder_user():
+    """Orthogonal ports at 1, 1/10, 1/100 and 1/1000 of the largest power, so only rank 1 passes at s = 2."""
+    return flat_ports_user([(1, 2000), (2, 632), (3, 200), (4, 63)])
+
+
+def open_user():
+    """Orthogonal ports at one power, rank 4."""
+    return flat_ports_user([(1, 2000), (2, 2000), (3, 2000), (4, 2000)])
+
+
+def pair_only_user():
+    """Ports 0, 2 and 3 on one code, so no combination above rank 2 is valid."""
+    return flat_ports_user([(1, 2000), (2, 2000), (1, 2000), (1, 2000)])
+
+
+def triple_only_user():
+    """Ports 0 and 3 on one code, so no rank-4 combination is valid."""
+    return flat_ports_user([(1, 2000), (2, 2000), (3, 2000), (1, 2000)])
+
+
 # Cases
 
 class Case:
@@ -639,6 +680,49 @@ def sensitive_cases():
     return [case], rows
 
 
+def limited_cases():
+    cases = []
+
+    case = Case("limited_set", "Spread-limited users at ranks 3, 2 and 1, bit 47 set")
+    case.add_user(spread_ladder_user())
+    case.add_user(skipped_then_failed_user())
+    case.add_user(steep_ladder_user())
+    cases.append(case)
+
+    case = Case("limited_clear", "Compatibility-limited users at ranks 2 and 3, bit 47 clear",
+                15, model.DEFAULT_SPREAD)
+    case.add_user(pair_only_user())
+    case.add_user(triple_only_user())
+    cases.append(case)
+
+    case = Case("limited_alternate", "Back-to-back users whose bit 47 goes 1, 0, 1, 0, 1, 0")
+    for build in (spread_ladder_user, open_user, skipped_then_failed_user, pair_only_user,
+                  steep_ladder_user, triple_only_user):
+        case.add_user(build())
+    cases.append(case)
+    return cases
+
+
+# Rank and bit 47 of every user, as built
+LIMITED_EXPECTED = {
+    "limited_set": [(3, 1), (2, 1), (1, 1)],
+    "limited_clear": [(2, 0), (3, 0)],
+    "limited_alternate": [(3, 1), (4, 0), (2, 1), (2, 0), (1, 1), (3, 0)],
+}
+
+
+def check_limited_cases(results):
+    for name, expected in LIMITED_EXPECTED.items():
+        found = []
+        for user in results[name].users:
+            found.append((user.search.rank, model.decode_report(user.beat0, user.beat1)["limited"]))
+            higher = [rank for rank in range(user.search.rank + 1, PORTS + 1) if rank in user.search.best]
+            if name == "limited_clear" and (user.search.rank == PORTS or higher):
+                raise AssertionError(f"{name}: user {user.seq} has a valid combination above rank {user.search.rank}")
+        if found != expected:
+            raise AssertionError(f"{name}: ranks and flags {found}, built for {expected}")
+
+
 # Coverage of the random users
 
 def decided_by(user, spread):
@@ -697,15 +781,18 @@ def main():
         "workload": workload_cases(),
     }
     groups["sensitive"], sensitive_rows = sensitive_cases()
+    groups["limited"] = limited_cases()
     results = {}
-    print(f"{'case':16s} {'T':>2s} {'s':>2s} {'beats':>7s} {'users':>5s} {'dropped':>7s} {'reports':>7s}  ranks")
+    print(f"{'case':18s} {'T':>2s} {'s':>2s} {'beats':>7s} {'users':>5s} {'dropped':>7s} {'reports':>7s}  "
+          f"ranks (* bit 47 set)")
     for cases in groups.values():
         for case in cases:
             outcome = run_case(case)
             results[case.name] = outcome
-            ranks = " ".join(str(user.search.rank) for user in outcome.users)
-            print(f"{case.name:16s} {case.thresh:2d} {case.spread:2d} {len(case.beats):7d} "
+            ranks = " ".join(f"{user.search.rank}{'*' if user.search.limited else ''}" for user in outcome.users)
+            print(f"{case.name:18s} {case.thresh:2d} {case.spread:2d} {len(case.beats):7d} "
                   f"{outcome.started:5d} {outcome.dropped:7d} {len(outcome.reports):7d}  {ranks}")
+    check_limited_cases(results)
 
     # Edge files must differ from one another
     edge_results = {case.name: [(u.beat0 & 0xFFFFFFFFFF, u.beat1) for u in results[case.name].users]
