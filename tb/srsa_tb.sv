@@ -65,6 +65,10 @@ module srsa_tb;
   localparam int STYLE_UNIFORM = 0;
   localparam int STYLE_FULLSCALE = 1;
   localparam int STYLE_STRUCTURED = 2;
+  localparam int STYLE_LADDER = 3;
+
+  // Core resets before a ladder user's report, in clk cycles
+  localparam int DECISION_RESETS [3] = '{28, 53, 77};
 
   localparam int PAIR_P [6] = '{0, 0, 1, 0, 1, 2};
   localparam int PAIR_Q [6] = '{1, 2, 2, 3, 3, 3};
@@ -264,6 +268,7 @@ module srsa_tb;
 
   // Figures
   int     latency_max = -1;
+  int     latency_last = -1;
   int     interval_max = -1;
   bit     interval_enable = 1'b0;
   longint interval_last_start = -1;
@@ -343,6 +348,7 @@ module srsa_tb;
   logic [127:0] gen_beats [0:USER_BEATS-1];
   longint       shared_i [0:31][0:63];
   longint       shared_q [0:31][0:63];
+  longint       ladder_amplitude [4];
 
   // Loop bounds are variables because Verilator unrolls constant loops, and
   // unrolled subband loops ran its build out of memory
@@ -1011,6 +1017,7 @@ module srsa_tb;
       int latency;
       latency = int'(clk_cycle - 1 - expect_last_cycle);
       expect_latency_done = 1'b1;
+      latency_last = latency;
       if (latency > latency_max)
         latency_max = latency;
     end
@@ -1385,6 +1392,10 @@ module srsa_tb;
           for (int b = 0; b < beams; b++)
             for (int n = 0; n < subbands; n++)
               gen_put(p, b, n, random_below(STREAM_DATA, 2) ? 32767 : -32768, random_below(STREAM_DATA, 2) ? 32767 : -32768);
+      STYLE_LADDER:
+        // Beam 5 + p of port p alone in subband p, so that no two ports correlate
+        for (int p = 0; p < ports; p++)
+          gen_put(p, 5 + p, p, ladder_amplitude[p], ladder_amplitude[p]);
       default: begin
         // A spectrum per beam index, seen by every port with its own gain, rotation and noise
         for (int b = 0; b < beams; b++) begin
@@ -1932,6 +1943,8 @@ module srsa_tb;
     logic [47:0] response;
     bit got;
     int beat;
+    int decision_latency;
+    int unsigned ladder_reports;
 
     configure(1'b1, 3, 5);
     ring_noise_percent = 15;
@@ -1991,6 +2004,42 @@ module srsa_tb;
       // Long enough for a search and its report, should a reset leave one behind
       #(3000.0 * 1ns);
       check(!expect_valid && reports_total == reports_before, "report of a user lost by a core reset was sent");
+    end
+
+    // Core reset while the search decides its ranks
+    // The ladder at 1, 1/10, 1/100 and 1/1000 of the largest power fails the
+    // spread test at ranks 4, 3 and 2 and reports rank 1 with the flag set.
+    // The search decides a rank every 24 cycles, the failed ones 26, 50 and
+    // 74 cycles before the report rises, and the state of a failed decision
+    // must not reach the next user. Each reset takes the logic a few cycles
+    // before one of these decisions, timed from the ladder's own latency.
+    sink_ready_percent = 100;
+    configure(1'b1, 3, 1);
+    ladder_reports = reports_total;
+    ladder_amplitude = '{2000, 632, 200, 63};
+    queue_user(STYLE_LADDER);
+    wait_idle(60000.0);
+    check(reports_total == ladder_reports + 1 && report_first[47], "ladder user reported without the spread-limited flag");
+    decision_latency = latency_last;
+    foreach (DECISION_RESETS[k]) begin
+      longint reset_cycle;
+      ladder_amplitude = '{2000, 632, 200, 63};
+      queue_user(STYLE_LADDER);
+      while (!expect_valid)
+        @(posedge clk);
+      reset_cycle = expect_last_cycle + decision_latency - DECISION_RESETS[k];
+      while (clk_cycle < reset_cycle - quiet_edge)
+        @(posedge clk);
+      @(negedge clk);
+      pulse_resets(1'b1, 1'b0, RESET_MIN_LENGTH);
+
+      // Equal powers pass at rank 4, so the flag must be clear
+      ladder_amplitude = '{2000, 2000, 2000, 2000};
+      queue_user(STYLE_LADDER);
+      wait_idle(60000.0);
+      check(sb_reports == 1 && !report_first[47],
+            $sformatf("user after a core reset %0d cycles before a ladder report carries the spread-limited flag",
+                      DECISION_RESETS[k]));
     end
 
     // Offered from the first cycle after a minimum-length reset
