@@ -204,3 +204,38 @@ column says what has been run on the current design.
      - ``scan-sim`` of the ECO netlist with its own table; ``read-views``
        checks the table against the netlist.
      - see the run record
+   * - R20
+     - medium
+     - The bench already has twelve runs, the most that sign-off allows, and
+       none reset the core while the search decides its ranks. A
+       spread-limited flag whose set term has lost ``decide`` then passes
+       every run: ``fail`` is not cleared by a reset, so a failed spread
+       test left by a user lost to a core reset sets the flag of the next
+       user at its first ranking cycle. The random mutant draw may never
+       land on the decide term.
+     - A core reset in each failed rank decision of a spread-limited user
+       joins bench run ``reset_core``, each followed by a rank-4 user whose
+       flag must be clear. The decide mutant is planted as a ``[[fault]]``
+       (``tests/faults/limited_decide.patch``) that must fail the bench.
+     - Sign-off faults; bench run ``reset_core``.
+     - passes: ``reset_core`` fails on the mutant at all three resets and
+       passes on the design
+   * - R21
+     - low
+     - A flag whose set term has lost ``fail`` (``decide && !last_rank``)
+       passes every run as well.
+     - None: the mutant is equivalent at the ports. A decision with ``fail``
+       low on any rank but the last is the report itself, which loads
+       ``result_limited`` with the flag's old value on that edge and ends
+       the ranking. The next report needs a new ``search_last``, which
+       clears the flag first, so the extra set is never read. With
+       ``scan_en`` high the result register loads in every cycle, so the
+       argument holds for functional operation, where ``scan_en`` is low as
+       sign-off's bench holds it.
+     - ``tests/formal/limited_set_term.sh``: k-induction (SymbiYosys with
+       yices) on ``srsa_search`` with the design's flag and the mutant's
+       side by side, clock gates taken as enables and ``scan_en`` low.
+       Invariant: the flags differ only outside ranking, and the result
+       registers are equal. The same proof must not pass with ``decide``
+       dropped instead.
+     - proved at depth 3; the decide variant does not prove

@@ -117,3 +117,10 @@ max = 6050.0
 [[goal]]
 figure = "power_mw"
 max = 57.09
+
+# Faults
+# The random mutant draw may never reach the decide term of the
+# spread-limited flag's set, so that mutant is planted here.
+[[fault]]
+patch = "tests/faults/limited_decide.patch"
+fails = "bench"
