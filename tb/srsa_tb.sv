@@ -37,6 +37,9 @@ module srsa_tb;
   // follows it a cycle or two late, so a beat taken from the eighth edge is an error.
   localparam int CORE_LAG_EDGES = 8;
 
+  // Case files, from the project root
+  localparam string CASE_FOLDER = "tests/cases/";
+
   localparam int USER_BEATS = 2048;
   localparam int CASE_BEATS_MAX = 65536;
   localparam int CASE_REPORTS_MAX = 4096;
@@ -62,6 +65,10 @@ module srsa_tb;
   localparam int STYLE_UNIFORM = 0;
   localparam int STYLE_FULLSCALE = 1;
   localparam int STYLE_STRUCTURED = 2;
+  localparam int STYLE_LADDER = 3;
+
+  // Core resets before a ladder user's report, in clk cycles
+  localparam int DECISION_RESETS [3] = '{28, 53, 77};
 
   localparam int PAIR_P [6] = '{0, 0, 1, 0, 1, 2};
   localparam int PAIR_Q [6] = '{1, 2, 2, 3, 3, 3};
@@ -261,6 +268,7 @@ module srsa_tb;
 
   // Figures
   int     latency_max = -1;
+  int     latency_last = -1;
   int     interval_max = -1;
   bit     interval_enable = 1'b0;
   longint interval_last_start = -1;
@@ -340,6 +348,7 @@ module srsa_tb;
   logic [127:0] gen_beats [0:USER_BEATS-1];
   longint       shared_i [0:31][0:63];
   longint       shared_q [0:31][0:63];
+  longint       ladder_amplitude [4];
 
   // Loop bounds are variables because Verilator unrolls constant loops, and
   // unrolled subband loops ran its build out of memory
@@ -536,6 +545,11 @@ module srsa_tb;
     end
     beat0[43:40] = thresh[3:0];
     beat0[46:44] = spread[2:0];
+
+    // Spread-limited: some rank above the reported one has a valid combination
+    for (int r = 4; r >= 1; r--)
+      if (found[r] && r > int'(beat0[2:0]))
+        beat0[47] = 1'b1;
     return {beat1, beat0};
   endfunction
 
@@ -838,7 +852,7 @@ module srsa_tb;
 
     if (beat0[63:48] != expect_seq[15:0])
       fail($sformatf("report sequence number %0d, expected %0d", beat0[63:48], expect_seq[15:0]));
-    if (beat0[3] || beat0[47] || beat0[15] || beat0[23] || beat0[31] || beat0[39] || beat1[63:40] != 0)
+    if (beat0[3] || beat0[15] || beat0[23] || beat0[31] || beat0[39] || beat1[63:40] != 0)
       fail($sformatf("report reserved bits set: %016h %016h", beat1, beat0));
 
     // T and s of the configuration held at the first beat
@@ -1003,6 +1017,7 @@ module srsa_tb;
       int latency;
       latency = int'(clk_cycle - 1 - expect_last_cycle);
       expect_latency_done = 1'b1;
+      latency_last = latency;
       if (latency > latency_max)
         latency_max = latency;
     end
@@ -1377,6 +1392,10 @@ module srsa_tb;
           for (int b = 0; b < beams; b++)
             for (int n = 0; n < subbands; n++)
               gen_put(p, b, n, random_below(STREAM_DATA, 2) ? 32767 : -32768, random_below(STREAM_DATA, 2) ? 32767 : -32768);
+      STYLE_LADDER:
+        // Beam 5 + p of port p alone in subband p, so that no two ports correlate
+        for (int p = 0; p < ports; p++)
+          gen_put(p, 5 + p, p, ladder_amplitude[p], ladder_amplitude[p]);
       default: begin
         // A spectrum per beam index, seen by every port with its own gain, rotation and noise
         for (int b = 0; b < beams; b++) begin
@@ -1560,9 +1579,9 @@ module srsa_tb;
     int          file_id;
 
     found = 1'b0;
-    base = {"tests/cases/", name};
+    base = {CASE_FOLDER, name};
     if (!file_exists({base, ".info"}) || !file_exists({base, ".beats"}) || !file_exists({base, ".expect"})) begin
-      fail($sformatf("case %s is missing from tests/cases", name));
+      fail($sformatf("case %s is missing from %s", name, CASE_FOLDER));
       return;
     end
     case_info[0] = '1;
@@ -1677,19 +1696,26 @@ module srsa_tb;
   task automatic model_self_test();
     logic [127:0] report;
     logic [127:0] expected;
-    for (int example = 0; example < 3; example++) begin
+    logic [15:0]  ladder [4] = '{16'd1000, 16'd2000, 16'd200, 16'd2000};
+    for (int example = 0; example < 4; example++) begin
       for (int k = 0; k < USER_BEATS; k++)
         sb_beats[k] = (example == 1) ? {4{16'd1000, 16'd1000}} : 128'd0;
       if (example == 2)
         for (int p = 0; p < ports; p++)
           sb_beats[512 * p + 16][31:0] = {16'd1, 16'd2};
+      if (example == 3)
+        for (int p = 0; p < ports; p++)
+          sb_beats[512 * p + 16 * (5 + p)][32 * p +: 32] = {ladder[p], ladder[p]};
       case (example)
         // All zero: rank 4 at code 194, beams 3, 2, 1, 0
         0: expected = {64'd0, 64'h0000_2800_2142_63f4};
-        // I = Q = 1000 at T 15, s 7: rank 1, port 0, slot 0, beam 0
+        // I = Q = 1000 at T 15, s 7: rank 1, port 0, slot 0, beam 0, and no valid combination above
         1: expected = {64'd128000000, 64'h0000_7f00_0000_0011};
         // Beam 1 at power 5 in every port: candidates 1, 0, 2, 3, and only rank 1 passes the spread test
-        default: expected = {64'd5, 64'h0000_2800_0000_0111};
+        2: expected = {64'd5, 64'h0000_a800_0000_0111};
+        // Beam 5 + p of port p alone in subband p, at powers 1/4, 1, 1/100 and 1 of the largest:
+        // rank 4 fails the spread test and rank 3 passes with equality
+        default: expected = {64'd18000000, 64'h0000_a808_0006_05b3};
       endcase
       report = model_report(example == 1 ? 15 : 8, example == 1 ? 7 : 2);
       check(report == expected, $sformatf("reference model gives %032h for example %0d, expected %032h", report, example, expected));
@@ -1759,6 +1785,9 @@ module srsa_tb;
     run_case("spread0", 40000.0);
     run_case("spread7", 40000.0);
     run_case("sensitive", 80000.0);
+    run_case("limited_set", 30000.0);
+    run_case("limited_clear", 20000.0);
+    run_case("limited_alternate", 60000.0);
     check_case_lines();
   endtask
 
@@ -1914,6 +1943,8 @@ module srsa_tb;
     logic [47:0] response;
     bit got;
     int beat;
+    int decision_latency;
+    int unsigned ladder_reports;
 
     configure(1'b1, 3, 5);
     ring_noise_percent = 15;
@@ -1973,6 +2004,42 @@ module srsa_tb;
       // Long enough for a search and its report, should a reset leave one behind
       #(3000.0 * 1ns);
       check(!expect_valid && reports_total == reports_before, "report of a user lost by a core reset was sent");
+    end
+
+    // Core reset while the search decides its ranks
+    // The ladder at 1, 1/10, 1/100 and 1/1000 of the largest power fails the
+    // spread test at ranks 4, 3 and 2 and reports rank 1 with the flag set.
+    // The search decides a rank every 24 cycles, the failed ones 26, 50 and
+    // 74 cycles before the report rises, and the state of a failed decision
+    // must not reach the next user. Each reset takes the logic a few cycles
+    // before one of these decisions, timed from the ladder's own latency.
+    sink_ready_percent = 100;
+    configure(1'b1, 3, 1);
+    ladder_reports = reports_total;
+    ladder_amplitude = '{2000, 632, 200, 63};
+    queue_user(STYLE_LADDER);
+    wait_idle(60000.0);
+    check(reports_total == ladder_reports + 1 && report_first[47], "ladder user reported without the spread-limited flag");
+    decision_latency = latency_last;
+    foreach (DECISION_RESETS[k]) begin
+      longint reset_cycle;
+      ladder_amplitude = '{2000, 632, 200, 63};
+      queue_user(STYLE_LADDER);
+      while (!expect_valid)
+        @(posedge clk);
+      reset_cycle = expect_last_cycle + decision_latency - DECISION_RESETS[k];
+      while (clk_cycle < reset_cycle - quiet_edge)
+        @(posedge clk);
+      @(negedge clk);
+      pulse_resets(1'b1, 1'b0, RESET_MIN_LENGTH);
+
+      // Equal powers pass at rank 4, so the flag must be clear
+      ladder_amplitude = '{2000, 2000, 2000, 2000};
+      queue_user(STYLE_LADDER);
+      wait_idle(60000.0);
+      check(sb_reports == 1 && !report_first[47],
+            $sformatf("user after a core reset %0d cycles before a ladder report carries the spread-limited flag",
+                      DECISION_RESETS[k]));
     end
 
     // Offered from the first cycle after a minimum-length reset
