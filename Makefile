@@ -442,4 +442,10 @@ logic: $(BUILD)/11_placed.odb
 	signoff run $(SIGNOFF_CONFIG) -D database=11_placed --out build/signoff-logic \
 		--only size,structure,crossings,placement,macros,grid
 
-test: model-test cases-test bench report check-floorplan early logic
+# The mutant that drops fail from the spread-limited flag's set term is
+# equivalent at the ports; the proof must also fail with decide dropped.
+.PHONY: limited-term
+limited-term:
+	tests/formal/limited_set_term.sh
+
+test: model-test cases-test limited-term bench report check-floorplan early logic
