@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. A second reading of the plan against the
 requirements found four more cases (R10 to R13), and ECO 1 two more (R14
-and R15). Each row gives the failing
+and R15). Release 2.0's work order was checked before it was issued (R16 to
+R20), the mutant work on the spread-limited flag added R21, and one
+independent review of the plan's spare section, by a reader given the
+requirements and the plan, found R22 to R32. Each row gives the failing
 case, its severity, the fix, and the test or run that covers it. The status
 column says what has been run on the current design.
 
@@ -186,7 +189,7 @@ column says what has been run on the current design.
        the tree's root nets, which carry its non-default rule. A late change
        routed on the touched nets alone then works across the whole die and
        did not converge.
-     - ``eco/eco1_route.tcl`` takes the rule off the untouched root nets for
+     - ``eco/eco1_route.tcl`` (release 1.2) took the rule off the untouched root nets for
        the route and puts their rule and stored wires back afterwards. It
        stops if a root net moved or a violation is left. Sign-off's routing
        check does not judge the rule's double spacing.
@@ -204,6 +207,48 @@ column says what has been run on the current design.
      - ``scan-sim`` of the ECO netlist with its own table; ``read-views``
        checks the table against the netlist.
      - see the run record
+   * - R16
+     - high
+     - A first order for the release 2.0 spare field counted on utilization
+       headroom for a later fix's hold cells. A metal-only fix keeps the base
+       layers and can add no cell, and a new ``ring_clk`` flop behind two
+       spare gates is about 185 ps short of hold at FF.
+     - The field carries its own delay cells, derived in the plan: eight in
+       every cluster with a ``ring_clk`` flop, two in every other.
+     - ``check-spares`` (``delay_cells``, ``ring_reach``); release 2.1's fix
+       closes hold at FF with spare cells only.
+     - see the run record of release 2.0; release 2.1 not yet made
+   * - R17
+     - high
+     - The pitch was to follow from the kept +13.2 ps margin, in which no
+       wire fits beside two spare gates (17 to 22 ps each at SS), so no pitch
+       follows from it.
+     - The pitch follows from the setup slack of the search, report and ring
+       endpoints and the timed two-gate detour; the endpoints that no
+       metal-only fix reaches are named in the plan.
+     - ``spare-reach`` on the final database; release 2.1's setup at SS.
+     - see the run record of release 2.0
+   * - R18
+     - high
+     - Spare scan flops off the chains fail the floorplan check's flop count
+       in CI, a CLK tied low stops the clock source check, and a held flop
+       cannot be restitched (ODB-0370).
+     - Spare flops go on the chains with only D tied and CLK on the tree,
+       are held only after the tree and the restitch, and every scan script
+       counts them apart from the functional flops.
+     - ``scan-sim`` over every chain, ``check-floorplan`` and
+       ``check-final`` with the spares.
+     - see the run record of release 2.0
+   * - R19
+     - high
+     - Logic area without spares, spare area, reach, hold cells and the
+       boundary are no sign-off figures, and ``cell_area_um2`` counts the
+       spares (about 6,093 um2, over a 6,050 goal).
+     - The cell area goal is 6,050 um2 plus the spares' area, never above
+       6,141 um2. The other bounds are in own scripts with negative tests.
+     - ``check-spares``, ``hold-cells``, ``check-boundary`` and their
+       negatives in ``make signoff``.
+     - see the run record of release 2.0
    * - R20
      - medium
      - The bench already has twelve runs, the most that sign-off allows, and
@@ -239,3 +284,116 @@ column says what has been run on the current design.
        registers are equal. The same proof must not pass with ``decide``
        dropped instead.
      - proved at depth 3; the decide variant does not prove
+   * - R22
+     - high
+     - Spare flops held right after the restitch stop every later hold
+       repair that buffers their scan link at QN: the first dev build's tree
+       stage ended with RSZ-3009 on a ring spare flop, whose link carries
+       the ring clock's 200 ps hold uncertainty.
+     - The spare flops are held in the final stage, after the last hold
+       repair. The field check's master test catches a flop resized before
+       that.
+     - The flow through the final stage with no RSZ-3009; hold at FF on
+       sign-off; ``check-spares`` (``spares``).
+     - see the run record of release 2.0
+   * - R23
+     - high
+     - Six delay cells at the ring node are too few. In a chain each
+       ``HB4xp67`` drives only the next one's input and gives 29.7 ps at FF
+       with the early derate, so six give 178 ps against the 185 ps
+       shortfall, the 5.6 ps margin and up to 27 ps of ring skew.
+     - Eight delay cells in every cluster with a ``ring_clk`` flop, two in
+       every other cluster (the plan's Hold delay cells).
+     - ``check-spares`` (``delay_cells``); a trial metal-only ring fix timed
+       at FF.
+     - count checked; the trial fix has not been made
+   * - R24
+     - high
+     - The checks that the plan named did not exist, and a reach bound of
+       30 um could not catch a field without its half-pitch clusters in the
+       search.
+     - ``flow/check_spares.tcl`` judges reach three ways (search and report
+       registers to a cluster with a ``clk`` flop, ring registers to one with
+       a ``ring_clk`` flop and eight delay cells, every register), with the
+       bounds derived in the plan, and ``tests/checks/spares_negative.sh``
+       moves the search's and report's clusters away and shows the check
+       failing. Spares are FIRM after the first legalization.
+     - ``check-spares`` and ``check-spares-negative`` in ``make signoff``.
+     - see the run record of release 2.0
+   * - R25
+     - medium
+     - The plan's reach figures left out the kept 13.2 ps and understated the
+       cost of 21 um (99 ps, not 95), and the half-pitch grid stopped short of
+       the east strip, which left a 21 um gap in the search.
+     - Figures corrected in the plan. The half-pitch grid runs to the
+       strip's west edge.
+     - ``spare-reach`` and ``check-spares`` on the final database.
+     - see the run record of release 2.0
+   * - R26
+     - medium
+     - Where the report and the ring node overlap, ring clusters carried only
+       ``ring_clk`` flops, so report registers there were 38 um from a
+       ``clk`` spare flop.
+     - Clusters in the overlap carry a flop on each clock and the ring's
+       eight delay cells.
+     - ``check-spares`` (``unit_reach`` with a ``clk`` flop, ``ring_reach``).
+     - see the run record of release 2.0
+   * - R27
+     - medium
+     - The slack table was release 1.2's, not the 2.0 database's, and the
+       unreachable endpoints were given by example only.
+     - The run record gives the table on the 2.0 database and the endpoints
+       under each threshold from ``spare-reach``.
+     - ``spare-reach`` in ``make signoff``.
+     - see the run record of release 2.0
+   * - R28
+     - medium
+     - The plan did not count the gates that a new flop needs around it
+       (``SDFHx1`` has no enable, no reset and only QN), and two such flops
+       could use most of two clusters.
+     - The plan works the example through: an ``AOI22`` hold mux on the
+       flop's own QN, a ``NOR2`` reset and a shared inverter, seven gates for
+       two flops, or a CLK moved to a gated leaf net.
+     - A trial metal-only fix on a copy of release 2.0.
+     - open: the trial fix has not been made
+   * - R29
+     - medium
+     - Nothing defined the metal-only procedure of release 2.1, and the ECO
+       stage of the flow inserts cells and repairs.
+     - The plan states that release 2.1 only reconnects pins, with no new
+       cell, repair or placement, under a sign-off configuration that keeps
+       placement, clock tree, ports and outline, fill included.
+     - Release 2.1's own sign-off configuration.
+     - open: for release 2.1
+   * - R30
+     - low
+     - Most spare gate types (``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``,
+       ``OAI22xp5``, ``XOR2xp5``, ``XNOR2xp5``) are barred from the flow's
+       repair and appear nowhere else in the block, so their output pin
+       access after a fix's connection is unproven, and ``NOR2xp33`` is a
+       weak driver for a long return wire.
+     - Each cluster's ``BUFx4`` drives a long return. The input pins of every
+       spare are routed to their tie nets in release 2.0, which shows their
+       access; the outputs are not.
+     - A trial route that connects every pin of one cluster per region, with
+       DRC.
+     - open: not run
+   * - R31
+     - low
+     - The channel clusters first stood beside the read registers, inside the
+       channel's read-register area that the field must keep clear.
+     - One cluster per channel, above the read registers. The SRAM enable
+       registers at a channel's top are then the farthest registers from a
+       cluster, which the 60 um bound for every register covers.
+     - ``check-spares`` (``register_reach``).
+     - see the run record of release 2.0
+   * - R32
+     - low
+     - The scan-link hold budget (300) and the power headroom (0.48 mW under
+       57.5 mW) were not checked against the spare flops' links and clock
+       pins.
+     - The restitch puts each spare flop among the flops of its own leaf
+       net, and the ring spare flops' links fall in the ring node's own SI
+       class. Both budgets are measured.
+     - ``hold-cells`` (at most 300 on scan links); sign-off's power goal.
+     - see the run record of release 2.0

@@ -180,12 +180,16 @@ proc spare_field {} {
     return $count
 }
 
-# The spare stage marks its cells and tie nets dont_touch, which odb
-# enforces on every edit, so a copy's spares are released first.
+# The flow holds the spares (dont_touch) and fixes their places (FIRM),
+# and odb enforces both on every edit, so a copy's spares are released
+# first.
 if {[string match spare* $mutation]} {
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]]} {
             $inst setDoNotTouch 0
+            if {[$inst getPlacementStatus] eq "FIRM"} {
+                $inst setPlacementStatus PLACED
+            }
         }
     }
     foreach net [$block getNets] {
@@ -430,8 +434,8 @@ switch $mutation {
         puts "delay cells cut to seven a cluster"
     }
     spare_far {
-        # The cluster nearest to most registers goes to the die's far corner,
-        # with every other cluster of fewer than eight delay cells within 70 um.
+        # Every cluster with fewer than eight delay cells goes to the die's
+        # far corner from the cluster nearest to most registers.
         set clusters [spare_clusters]
         set centres [dict create]
         dict for {cluster members} $clusters {
@@ -460,15 +464,12 @@ switch $mutation {
         set die [$block getDieArea]
         set far_x [expr {$busy_x - [$die xMin] > [$die xMax] - $busy_x ? [$die xMin] : [$die xMax] - 2 * $dbu}]
         set far_y [expr {$busy_y - [$die yMin] > [$die yMax] - $busy_y ? [$die yMin] : [$die yMax] - $dbu}]
-        set moved {}
         dict for {cluster centre} $centres {
-            if {abs([lindex $centre 0] - $busy_x) + abs([lindex $centre 1] - $busy_y) > 70 * $dbu} continue
             foreach inst [dict get $clusters $cluster] {
                 $inst setLocation $far_x $far_y
             }
-            lappend moved $cluster
         }
-        puts "clusters $moved moved to [expr {$far_x / $dbu}] [expr {$far_y / $dbu}]"
+        puts "[dict size $centres] clusters moved to [expr {$far_x / $dbu}] [expr {$far_y / $dbu}]"
     }
     spare_unit_far {
         # Every cluster within 25 um of a search or report register goes to

@@ -12,7 +12,7 @@ out=${SPARES_NEGATIVE_OUT:-$root/build/spares-negative}
 base=${SPARES_BASE_DB:-$root/build/flow/17_final.odb}
 openroad="openroad -no_init -exit -threads 4"
 mutate=$root/tests/checks/mutate.tcl
-names="complete delay_cells logic_area register_reach ring_reach spare_area spare_ties spares"
+names="complete delay_cells logic_area register_reach ring_reach spare_area spare_ties spares unit_reach"
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -104,12 +104,12 @@ spares_removed | spares spare_ties spare_area complete delay_cells register_reac
 spare_name     | spares |
 spare_ties     | spare_ties |
 spare_area     | spare_area |
-logic_area     | logic_area |
+logic_area     | logic_area | spare_area
 spare_flop     | complete | register_reach unit_reach ring_reach
 spare_delay    | delay_cells |
 spare_ring_delay | delay_cells ring_reach |
 spare_far      | register_reach | unit_reach
-spare_unit_far | unit_reach | register_reach
+spare_unit_far | unit_reach | register_reach ring_reach
 CASES
 
 if [ $failed -ne 0 ]; then
