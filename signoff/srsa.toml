@@ -100,9 +100,9 @@ figure = "utilisation_pct"
 min = 55.5
 max = 56.5
 
-# Release 1.1 gives no margin of release 1.0 (run r10) away: setup at SS,
-# hold at FF in both modes and the workload power stay at r10's figures,
-# and the cell area keeps most of what the scan reorder saved.
+# Release 2.0 keeps release 1.1's setup and hold margins. Cell area counts
+# the spare field (85.5 um2, the plan's Spare cells section) on top of the
+# logic's 6,050 um2, and power its clock pins and leakage.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.0132
@@ -117,11 +117,11 @@ min = 0.0056
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6050.0
+max = 6135.5
 
 [[goal]]
 figure = "power_mw"
-max = 57.09
+max = 57.5
 
 # Faults
 # The random mutant draw may never reach the decide term of the
