@@ -318,6 +318,12 @@ check-spares: $(BUILD)/17_final.odb
 check-spares-negative: $(BUILD)/17_final.odb
 	$(ROOT)/tests/checks/spares_negative.sh
 
+# Final placement with the spare clusters in red, for the run record
+.PHONY: spare-picture
+spare-picture: $(BUILD)/17_final.odb
+	mkdir -p $(BUILD)/report
+	python3 $(FLOW)/spare_picture.py $(BUILD)/srsa_final.def $(BUILD)/report/spares.png
+
 # Setup slack of the search, report and ring node registers at SS on the
 # sign-off parasitics, and the detour two spare gates can take on it
 spare-reach: $(BUILD)/17_final.odb
@@ -382,7 +388,7 @@ sign-off-run: $(BUILD)/srsa_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 OWN_STEPS := run-excerpt hold-cells final-report read-views read-views-negative check-boundary check-boundary-negative \
-	check-final check-clocks sram-hold check-negative check-spares check-spares-negative spare-reach \
+	check-final check-clocks sram-hold check-negative check-spares check-spares-negative spare-reach spare-picture \
 	scan-sim scan-sim-negative xprop xprop-negative
 
 # Worst paths from the sign-off run and the global route congestion, for
