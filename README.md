@@ -217,7 +217,11 @@ what it does not measure, and each has a negative test that is seen to fail.
 | Four-state RTL run, no control output unknown after reset | `tb/xprop/run_xprop.sh` | `xprop`, `xprop-negative` |
 | Floorplan and scan targets on the placed database (CI) | `flow/check_floorplan.tcl` | `check-floorplan` |
 | Hand-off views read as the top level reads them: LEF against the plan, Liberty against the block's timing, slice script on its own, scan chain table against the netlist | `tests/views/read_views.sh` | `read-views`, `read-views-negative` |
-| Hold cells, at most 3,000 and 300 on scan links (release 1.1 goal) | `flow/report_hold_cells.tcl` | `hold-cells` |
+| Hold cells, at most 3,000 and 300 on scan links, spare delay cells not counted | `flow/report_hold_cells.tcl` | `hold-cells` |
+| Boundary: pins, their layers, shapes and order, outline and obstruction extent of the new LEF equal to release 1.2's (`views/release_1.2/srsa.lef`) | `tests/views/check_boundary.py` | `check-boundary`, `check-boundary-negative` |
+| Spare field: count and area by kind, delay cells per cluster, logic area without spares, spare area share, reach from every register | `flow/check_spares.tcl` | `check-spares`, `check-spares-negative` |
+| Setup slack at SS of the search, report and ring endpoints, and the two-gate detour that each can take | `flow/report_spare_reach.tcl` | `spare-reach` |
+| The flag mutant that drops `fail` is equivalent at the ports (k-induction), and the one that drops `decide` is not | `tests/formal/limited_set_term.sh` | `limited-term` (in `make test`) |
 
 `make signoff` also writes two reports for the run record: the worst paths
 and the global-route congestion (`make run-excerpt`, `flow/run_excerpt.py`),
@@ -242,42 +246,34 @@ The block is flat, so there is no flat-timing script across a hierarchy:
 | `tb/` | Self-checking SystemVerilog testbench, scan and four-state simulations |
 | `flow/` | Constraints by mode, ORFS settings, our own stage scripts |
 | `signoff/` | Sign-off configuration and the specification's limits |
-| `views/` | LEF, Liberty and scan chain table of the signing run, for the top level (ECO 1's in `views/eco1/`) |
-| `eco/` | ECO 1: patches of the frozen sources, the copy's script, the ECO's stage scripts |
+| `views/` | LEF, Liberty, scan chain table and spare table of the signing run, for the top level; release 1.2's LEF in `views/release_1.2/` for the boundary check |
+| `eco/` | The script that applies a late change's patches to a copy of the frozen sources |
 | `runs/` | Run table, run records, report excerpts, layout pictures |
 
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (1.6), OpenROAD,
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys,
-Verilator, Icarus Verilog, KLayout (for the GDS stream), Python 3 and
-`patch` (for the ECO's copy). Only
+Verilator, Icarus Verilog, KLayout (for the GDS stream), SymbiYosys with
+Yices (for the flag's equivalence proof), Python 3 and `patch` (for a late
+change's copy). Only
 `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Use
 
 ```
-make test          # the CI checks: model self-test, case reproducibility, bench, mutants, coverage,
-                   # the ECO copy's model self-test, cases and bench,
-                   # flow to detailed placement, floorplan check, early sign-off, logic checks of the placed database
+make test          # the CI checks: model self-test, case reproducibility, the flag mutant's proof, bench, mutants,
+                   # coverage, flow to detailed placement, floorplan check, early sign-off, logic checks of the placed database
 make place         # synthesis and our stages through detailed placement
 make early         # signoff --early on the placed database
 make gds           # the whole flow to build/flow/srsa_final.gds
 make views         # hand-off views in build/flow/views: GDS, LEF, Liberty at SS and FF,
-                   # netlist, SPEF, SDC by mode, slice placement script, scan chain table
+                   # netlist, SPEF, SDC by mode, slice placement script, scan chain table, spare table
 make read-views    # the views read as the top level reads them
 make signoff       # from a clean checkout: flow to the GDS, views, signoff, own checks;
                    # build/summary/summary.txt lists each step with its time (RUN=name labels the run excerpt)
 make signoff SIGNOFF_FLAGS=--record   # the same, and renews runs/signoff.csv
-make eco           # ECO 1 from an existing release 1.1 build: patched copy, its synthesis, the ECO,
-                   # its final stages and views in build/eco1/flow
-make eco-bench     # signoff's lock, design and bench checks of the ECO's patched copy (in make test)
 ```
-
-Each own check has an `eco-` twin that runs it on the ECO's database or
-copy (`eco-check-final`, `eco-check-clocks`, `eco-hold-cells`,
-`eco-scan-sim`, `eco-xprop`, `eco-read-views` and their negatives), and
-`make signoff` runs them after the ECO's sign-off.
 
 The views and their use at the top level are described in the integration
 notes (Hand-off views).
