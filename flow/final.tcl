@@ -14,11 +14,31 @@ foreach vt {L R SL} {
 filler_placement $fill
 global_connect
 
+# Boundary
+# The routing blockages above the drawn top come out, since the abstract
+# would obstruct the whole die with them. Their lower edge is kept as a
+# property of the block for the LEF view.
+set block [ord::get_db_block]
+set top ""
+set removed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box yMin] > [[$block getCoreArea] yMax] && [$box yMax] == [[$block getDieArea] yMax]} {
+        set top [$box yMin]
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+}
+if {!$removed} {
+    utl::error FLW 153 "no routing blockage above the drawn top"
+}
+odb::dbIntProperty_create $block drawn_top $top
+utl::info FLW 154 "$removed routing blockages above [format %.3f [expr {double($top) / [$block getDbUnitsPerMicron]}]] um taken out"
+
 # Spare flops held from here on
 # The tree builder and the restitch cannot connect a held instance
 # (ODB-0370), and every hold repair up to the ECO stage buffers the scan
 # links at their QN, so the flops are held only once those are done.
-set block [ord::get_db_block]
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match spare_c*_flop_* [$inst getName]]} {

@@ -11,6 +11,21 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Routing stops at the boundary's drawn top
+# The top level places the block against release 1.2's LEF, whose
+# obstructions end 0.271 um below the north edge. The router otherwise uses
+# the strip between the core and the north edge, and in the first release
+# 2.0 build a net there rose to 140.837 um. The blockages stay through the
+# ECO stage's routes, and the final stage takes them out.
+set drawn_top 140.729
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set units [$block getDbUnitsPerMicron]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]} continue
+    odb::dbObstruction_create $block $layer [$die xMin] [expr {round($drawn_top * $units)}] [$die xMax] [$die yMax]
+}
 file mkdir $build_dir/report
 global_route \
     -congestion_iterations 30 \

@@ -232,6 +232,20 @@ if {$view in {ss ff}} {
     utl::info FLW 162 "wrote $view_dir/srsa_$mode.sdc"
 }
 if {$view eq "ss"} {
+    # The abstract obstructs every layer up to the highest shape drawn. A
+    # marker obstruction in the die margin at the north-west corner, made in
+    # this session only, ends at the drawn top that the routes kept below,
+    # so the obstructions end there as in release 1.2.
+    set block [ord::get_db_block]
+    set top [odb::dbIntProperty_find $block drawn_top]
+    if {$top eq "NULL"} {
+        utl::error FLW 177 "the final database has no drawn top"
+    }
+    set top [$top getValue]
+    set die [$block getDieArea]
+    set units [$block getDbUnitsPerMicron]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M1] [$die xMin] [expr {$top - round(0.1 * $units)}] \
+        [expr {[$die xMin] + round(0.1 * $units)}] $top
     write_abstract_lef -bloat_occupied_layers $view_dir/srsa.lef
     head_view $view_dir/srsa.lef "# [origin srsa.lef]"
     utl::info FLW 163 "wrote $view_dir/srsa.lef"
