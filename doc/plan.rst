@@ -640,9 +640,16 @@ release 1.1 (run r15: SIGNOFF PASS, 26 nets rerouted against 500).
 Release 2.0 is a new base, so it merged ECO 1 into the sources: the RTL is
 release 1.1's with ECO 1's RTL patch applied and nothing else, and the
 model, generator, testbench and cases took their patches. It is built in
-full from a clean checkout, and its boundary equals release 1.2's LEF. It
-also carries a field of spare cells (next section), so that the next late
-change can be made in metal and vias alone.
+full from a clean checkout, and its boundary equals release 1.2's LEF:
+pins, outline and the obstructions, which end 0.271 um below the north
+edge at 140.729 um. The router used that strip above the core, and in the
+first 2.0 build a net rose to 140.837 um, so the routing stages now block
+every signal layer above 140.729 um, and the LEF view's obstructions are
+held to that line by a marker in the die margin. ``check-boundary``
+compares the new LEF with release 1.2's, kept as
+``views/release_1.2/srsa.lef``. Release 2.0 also carries a field of spare
+cells (next section), so that the next late change can be made in metal and
+vias alone.
 
 Spare cells
 -----------
