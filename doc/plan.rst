@@ -873,8 +873,8 @@ flop on each clock and the ring node's eight delay cells.
    * - Delay cells
      - 0.10 um2 each
    * - Field on the dev build (49 clusters: 28 base, 15 search and report,
-       3 ring, 3 shared; 52 flops, 146 delay cells)
-     - 85.5 um2, about 1.42% of the logic's 6,005 um2
+       3 ring, 3 shared; 52 flops, 134 delay cells)
+     - 85.5 um2, 1.42% of the logic's 6,023 um2 on the dev build
    * - Budget
      - at most 1.5% of the logic's cell area (about 90 um2), and the
        utilization goal of 55.5 to 56.5%
