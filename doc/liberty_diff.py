@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Largest change of each timing table between two Liberty views of the
+"""Range of change of each timing table between two Liberty views of the
 block, by port group and table kind. Tables on different load points are
-compared at the old points, by linear interpolation of the new table."""
+compared at those old points that lie inside the new table, by linear
+interpolation of the new table."""
 import argparse
 import re
 import sys
@@ -49,13 +50,17 @@ def interpolate(points, values, at):
 
 
 def change(old, new):
+    """Smallest and largest signed change (new - old), or None if nothing compares."""
     old_1, old_2, old_values = old
     new_1, new_2, new_values = new
     if old_1 == new_1 and old_2 == new_2:
-        return max(abs(a - b) for row_a, row_b in zip(old_values, new_values) for a, b in zip(row_a, row_b))
-    if old_2 or new_2 or len(old_values) != 1 or len(new_values) != 1:
+        deltas = [b - a for row_a, row_b in zip(old_values, new_values) for a, b in zip(row_a, row_b)]
+    elif old_2 or new_2 or len(old_values) != 1 or len(new_values) != 1:
         return None
-    return max(abs(value - interpolate(new_1, new_values[0], point)) for point, value in zip(old_1, old_values[0]))
+    else:
+        deltas = [interpolate(new_1, new_values[0], point) - value for point, value in zip(old_1, old_values[0])
+                  if new_1[0] <= point <= new_1[-1]]
+    return (min(deltas), max(deltas)) if deltas else None
 
 
 def main():
@@ -69,7 +74,8 @@ def main():
     for key in sorted(set(old) | set(new)):
         pin, related, kind, table = key
         group = (re.sub(r"\[\d+\]$", "", pin), related, kind, table)
-        entry = groups.setdefault(group, {"worst": 0.0, "pin": "", "count": 0, "only_old": 0, "only_new": 0, "unmatched": 0})
+        entry = groups.setdefault(group, {"low": None, "high": None, "count": 0, "only_old": 0, "only_new": 0,
+                                          "unmatched": 0})
         if key not in new:
             entry["only_old"] += 1
             continue
@@ -81,12 +87,14 @@ def main():
             entry["unmatched"] += 1
             continue
         entry["count"] += 1
-        if delta >= entry["worst"]:
-            entry["worst"], entry["pin"] = delta, pin
+        entry["low"] = delta[0] if entry["low"] is None else min(entry["low"], delta[0])
+        entry["high"] = delta[1] if entry["high"] is None else max(entry["high"], delta[1])
     print(f"# {args.old} -> {args.new}")
-    print("port group\trelated\ttiming type\ttable\tarcs\tlargest change (ps)\tat\tonly old\tonly new\tunmatched")
+    print("port group\trelated\ttiming type\ttable\tarcs\tchange from (ps)\tto (ps)\tonly old\tonly new\tunmatched")
     for (group, related, kind, table), entry in sorted(groups.items()):
-        print(f"{group}\t{related}\t{kind}\t{table}\t{entry['count']}\t{entry['worst']:.2f}\t{entry['pin']}\t"
+        low = "" if entry["low"] is None else f"{entry['low']:+.2f}"
+        high = "" if entry["high"] is None else f"{entry['high']:+.2f}"
+        print(f"{group}\t{related}\t{kind}\t{table}\t{entry['count']}\t{low}\t{high}\t"
               f"{entry['only_old']}\t{entry['only_new']}\t{entry['unmatched']}")
 
 
