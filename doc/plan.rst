@@ -756,23 +756,23 @@ and measures every endpoint's setup slack at SS on the final database.
      - Median
    * - search
      - 840
-     - 40.1
-     - 223.7
-     - 613.6
+     - 26.6
+     - 219.5
+     - 590.7
    * - report
      - 139
-     - 19.1
-     - 361.1
-     - 551.7
+     - 18.2
+     - 296.7
+     - 560.3
    * - ring node
      - 183
-     - 294.1
-     - 792.3
-     - 4,458.4
+     - 351.7
+     - 793.4
+     - 4,460.2
 
-The figures above are release 1.2's final database (run r15), which the
-field was designed from. The run record of release 2.0 gives the same
-table on the 2.0 database.
+These are release 2.0's final database (run r17, ``make spare-reach``).
+The field was designed from release 1.2's (run r15), whose figures were
+close: search 40.1, 223.7 and 613.6 ps, report 19.1, 361.1 and 551.7 ps.
 
 .. list-table:: Two-gate detour at SS
    :header-rows: 1
@@ -794,8 +794,8 @@ table on the 2.0 database.
 
 The setup goal keeps 13.2 ps, so a fix may spend an endpoint's slack less
 that. An endpoint at the search's median can then take a detour of about
-134 um one way, which is most of the die, and one at its 10th percentile
-about 50 um. The report's are about 122 and 82 um, and the ring node
+129 um one way, which is most of the die, and one at its 10th percentile
+about 49 um. The report's are about 123 and 67 um, and the ring node
 reaches over the whole die. The typical endpoint therefore does not set the
 pitch. The tail does. A rectangular grid of 24 by 18.4 um (one cluster per
 442 um2) puts every point within 21 um (Manhattan) of a grid point, which
@@ -813,15 +813,15 @@ for a single detour.
 
 Some endpoints are beyond any metal-only fix. Two spare gates with no
 detour at all take 24.4 ps, so an endpoint with less than 37.6 ps of slack
-cannot take two more gates: the report's ``m_axis_tlast`` handshake
-register (19.1 ps) is one. Endpoints under about 108 ps need a cluster
-nearer than the grid promises: the search's running-best compare-select
-loop (``no_less``, 40.1 ps) and the most loaded ``decode`` power bits (59
-to 66 ps) are examples. A fix on these needs new base layers, or has to
-take its gates from the side of the path that has slack.
-``flow/report_spare_reach.tcl`` lists every endpoint of the three units
-under 150 ps, and the run record gives the count under each threshold on
-the 2.0 database.
+cannot take two more gates. On the 2.0 database that is six endpoints: the
+report's ``m_axis_tlast`` handshake register (18.2 ps) and five of the
+search's ``decode`` power bits (26.6 to 37.5 ps). Endpoints under about 108
+ps need a cluster nearer than the grid promises, 28 of them (27 in the
+search, among them the running-best compare-select loop's ``no_less`` at
+67.6 ps). A fix on these needs new base layers, or has to take its gates
+from the side of the path that has slack. ``flow/report_spare_reach.tcl``
+lists every endpoint of the three units under 150 ps (51 on the 2.0
+database).
 
 A fix of this size
 ~~~~~~~~~~~~~~~~~~
@@ -872,9 +872,9 @@ flop on each clock and the ring node's eight delay cells.
      - 16 cells, 1.44 um2
    * - Delay cells
      - 0.10 um2 each
-   * - Field on the dev build (49 clusters: 28 base, 15 search and report,
+   * - Field of release 2.0 (49 clusters: 28 base, 15 search and report,
        3 ring, 3 shared; 52 flops, 134 delay cells)
-     - 85.5 um2, 1.42% of the logic's 6,023 um2 on the dev build
+     - 85.5 um2, 1.42% of the logic's 6,023 um2 (run r17)
    * - Budget
      - at most 1.5% of the logic's cell area (about 90 um2), and the
        utilization goal of 55.5 to 56.5%
@@ -903,7 +903,7 @@ QN join the scan stitch, so the flop is already tested and the chains need
 no new base layers. The tree builder and the restitch cannot connect a held
 instance (ODB-0370), and every hold repair up to the ECO stage may buffer a
 spare flop's scan link at its QN, which a held driver refuses (RSZ-3009 on
-the first dev build). So the flops are held only in the final stage, and
+the first build, b1). So the flops are held only in the final stage, and
 until then the field check's master test catches a resized one. Every scan
 script counts spare and functional flops apart, and the chains still hold
 16 chains within 10 flops with every functional flop on one.
@@ -943,9 +943,9 @@ complete cluster) and holds it to the bounds below.
 The half-pitch grid leaves no point more than 10.6 um from a grid point,
 and a cluster moves up to about 8 um from its point to clear the slice
 columns, so a register of the search, the report or the ring node lies
-within 20 um of a cluster (a two-gate detour of about 95 ps). The dev
-build read 16.1 um and 16.9 um. The channels hold one cluster each, at the
-foot of the 45 um above the read registers, so the SRAM enable registers
-at the top of a channel are the farthest from any cluster (48.7 um on the
-dev build), which the 60 um bound covers. They lie outside the units that
+within 20 um of a cluster (a two-gate detour of about 95 ps). Release 2.0
+reads 16.1 um and 16.9 um (run r17). The channels hold one cluster each,
+at the foot of the 45 um above the read registers, so the SRAM enable
+registers at the top of a channel are the farthest from any cluster
+(48.7 um in r17), which the 60 um bound covers. They lie outside the units that
 a fix is expected to touch.

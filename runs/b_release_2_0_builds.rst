@@ -86,4 +86,16 @@ the same figures (no overflow, setup -56.1 ps before repair as in b2), and
 the detailed route ended clean. Its views were committed for r17, whose
 flow stages are the same (equal content keys).
 
-@B3@
+Its ECO stage ended as follows::
+
+    func: setup 17.9 ps, hold -2.9 ps (-2.2 at FF); ECO applied, then setup 17.9 ps, hold 3.7 ps (5.7 at FF)
+    shift: setup 3463.6 ps, hold 3.7 ps (5.7 at FF); ECO applied, then setup 3475.9 ps, hold 7.6 ps (7.6 at FF)
+
+and its LEF passed the boundary check::
+
+    PASS boundary: build/flow/views/srsa.lef against views/release_1.2/srsa.lef: 337 pins, 377 pin rectangles, obstructions on 15 layers
+
+A sign-off run on b3's database (``signoff run signoff/srsa.toml -j 4``)
+passed every check but ``goals``, which failed on the workload power
+alone: 57.535 mW against 57.5. Setup at SS was +18.9 ps and hold at FF
++7.6 ps. r17 then gave the same figures from an empty build.
