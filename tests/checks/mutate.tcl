@@ -248,6 +248,7 @@ switch $mutation {
         set needed [expr {int(ceil(0.26 * [llength $cells])) - $slvt}]
         foreach inst $cells {
             if {$needed <= 0} break
+            if {[$inst isDoNotTouch]} continue
             set name [[$inst getMaster] getName]
             if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
             set twin [$db findMaster ${stem}SL]
@@ -338,26 +339,19 @@ switch $mutation {
         puts "four delay cells ahead of [$sram getName]"
     }
     clk_skew {
-        # four delay cells ahead of one clock gate, far from the SRAMs
-        set gate [$block findInst u_corr.u_cg_count.u_icg]
+        # The clock pad ahead of the report count's clock gate becomes a
+        # delay cell. Its nets stay as they are, so the sign-off parasitics
+        # still annotate every net; new cells on the tree left nets
+        # without them and moved every SRAM's clock lead as well.
+        set gate [$block findInst u_report.u_cg_reports.u_icg]
         if {$gate eq "NULL"} {
-            utl::error FLW 124 "no clock gate u_corr.u_cg_count.u_icg"
+            utl::error FLW 124 "no clock gate u_report.u_cg_reports.u_icg"
         }
-        set pin [$gate findITerm CLK]
-        set net [$pin getNet]
-        lassign [$gate getLocation] x y
-        set master [find_master HB4xp67_ASAP7_75t_L]
-        $pin disconnect
-        for {set stage 0} {$stage < 4} {incr stage} {
-            set cell [odb::dbInst_create $block $master "negative_skew_$stage"]
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            [$cell findITerm A] connect $net
-            set net [odb::dbNet_create $block "negative_skew_net_$stage"]
-            [$cell findITerm Y] connect $net
+        set pad [[[$gate findITerm CLK] getNet] getFirstOutput]
+        if {$pad eq "NULL" || ![[$pad getInst] swapMaster [find_master HB4xp67_ASAP7_75t_R]]} {
+            utl::error FLW 126 "the clock pad ahead of [$gate getName] cannot become a delay cell"
         }
-        $pin connect $net
-        puts "four delay cells ahead of [$gate getName]"
+        puts "[[$pad getInst] getName] ahead of [$gate getName] is now a delay cell"
     }
     spare_field {
         puts "[spare_field] spare clusters added"

@@ -139,6 +139,15 @@ else
 fi
 
 # clock checks
+# A copy is newer than the sign-off parasitics, so the clock check would
+# estimate its wires while it reads the SPEF for the reference, and every
+# arrival would move between the two (about 35 ps at SS in release 2.0).
+# Both therefore read the SPEF when it is newer than the reference.
+spef_dir=$root/build/signoff/srsa/parasitics
+if [ -z "${SPEF_SLOW:-}" ] && [ -n "$clock_base" ] && [ -f "$spef_dir/SS.spef" ] && [ -f "$spef_dir/FF.spef" ] \
+    && [ "$spef_dir/SS.spef" -nt "$clock_base" ] && [ "$spef_dir/FF.spef" -nt "$clock_base" ]; then
+    export SPEF_SLOW=$spef_dir/SS.spef SPEF_FAST=$spef_dir/FF.spef
+fi
 if [ -z "$clock_base" ]; then
     echo "ERROR no clock tree database for the clock checks"
     failed=1
