@@ -221,3 +221,43 @@ not reached, so the figure does not exist yet.
      - 0 beyond stock
      - 6,003
      - r15_release_1_2.rst, release_1.2.txt
+   * - b1
+     - c723d10
+     - first spare field (46 clusters), working copy's build: the tree stage stopped on RSZ-3009 at a held ring spare flop's scan link
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - b_release_2_0_builds.rst
+   * - b2, r16
+     - 0c69403's flow (r16: clean clone of b8693cb)
+     - b2 through the views: ECO stage func setup +17.7 ps, hold +6.5 ps at FF; spare checks pass; ``check-boundary`` fails (LEF obstructions to 140.837 um); r16 repeated b2 and was stopped in its ECO stage
+     - +17.7 (ECO stage)
+     - 0
+     - +6.5 (ECO stage, FF)
+     - 0
+     - 0 (router)
+     - 6,108.7 (``check-spares``: logic 6,023.2)
+     - b_release_2_0_builds.rst
+   * - b3
+     - 0442943's flow from global route on b2's tree
+     - through the views with the routing blockage above 140.729 um: ``check-boundary`` passes; sign-off FAIL on the power goal alone (57.535 mW); views committed in 397bcb9
+     - +18.9
+     - 0
+     - +7.6 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,108.8
+     - b_release_2_0_builds.rst
+   * - r17
+     - 0442943, fast-forwarded to 397bcb9 before the views step
+     - ``make signoff SIGNOFF_FLAGS=--record RUN=r17`` from an empty build: SIGNOFF FAIL on the power goal (57.535 mW against 57.5), every other check and every own script passing, ``check-negative`` failing on two harness cases fixed in 8f5edcf; then ``--release``. Release 2.0 candidate
+     - +18.9
+     - 0
+     - +7.6 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,108.8
+     - r17_release_2_0.rst, release_2.0.txt

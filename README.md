@@ -5,17 +5,133 @@ It takes the beamspace spectra of one user terminal's four transmit ports,
 keeps each port's four strongest beams, correlates every candidate pair across
 ports, and reports on a 64-bit AXI4-Stream the largest set of ports and beams
 that can serve the user together. It is a flat ASAP7 block at 1.0625 GHz
-(941 ps) with eight `fakeram_256x128` SRAMs and about 42,900 placed cells,
+(941 ps) with eight `fakeram_256x128` SRAMs and about 43,900 placed cells,
 configured over the radio unit's register ring.
 
-![Routed layout of release 1.2, run r15](runs/r15_eco1_final.png)
+![Placement of release 2.0, run r17, with the spare cells in red](runs/r17_spares.png)
 
-The block is at release 1.2, which adds the spread-limited flag in report
-beat 0 bit 47 as a functional ECO on release 1.1's routed database (the
-plan's Late changes section). Both releases are **signed off**. `make
-signoff` from a clean checkout builds release 1.1 to the GDS with its views,
-runs `signoff` and our own scripts on it, then applies the ECO, writes the
-ECO's views and runs `signoff` and our own scripts on the ECO's database.
+The block is at release 2.0, a new base that merges ECO 1 (the
+spread-limited flag in report beat 0 bit 47) into the sources and adds a
+field of 872 spare cells in 49 clusters, so that the next late fix can be
+made in metal and vias alone (the plan's Late changes and Spare cells
+sections). Release 2.0 is **not signed off**: its one `make signoff` run
+(r17) passed every sign-off check and every own script except the
+workload power goal, which it missed by 0.035 mW (57.535 mW against
+57.5), and two negative-test cases of `check-negative`, faults of the test
+harness that commit 8f5edcf fixed after the run. Releases 1.0 to 1.2 are signed off and are rebuilt from their
+commits as their sections say.
+
+## Release 2.0
+
+Run r17 ran `make signoff SIGNOFF_FLAGS=--record RUN=r17` with 8 threads
+on a clean clone of 0442943 beside the locked files, with `build/` linked
+to an empty folder. Before its views step the clone was fast-forwarded to
+397bcb9, which adds the views that build b3 wrote with the same flow
+(equal content keys) and documents; no flow stage reads them. It gave
+
+    SIGNOFF FAIL srsa (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, record
+
+where the one failed goal is `power_mw: 57.535 (at most 57.5)`. Every own
+script passed. Of the negative tests, `check-negative` failed on two cases
+of its own harness: the SLVT copy tried to swap held spare cells, and the
+clock-skew copy's check estimated its wires while the reference read the
+sign-off SPEF. Commit 8f5edcf fixed both, and `make check-negative` on
+build b3's database, the same as r17's, then passed. The run record is `runs/r17_release_2_0.rst`, the builds before it are in
+`runs/b_release_2_0_builds.rst`, and the verdict lines are in
+`runs/release_2.0.txt`. `signoff/pending` lists the power miss with its
+cause. The release commit is the one that commits r17's `runs/signoff.csv`.
+
+With r17's `runs/signoff.csv` committed (c4b0772) and the power miss listed
+in `signoff/pending`, `signoff run signoff/srsa.toml --release` on the same
+build gave
+
+    SIGNOFF FAIL srsa (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+with `lock`, `rebuilt`, `faults` and `record` passing and the power goal
+marked open. Commit c4b0772 is the release 2.0 candidate; it is not signed
+off.
+
+Release 2.0's views, written by `make views` into `build/flow/views/`:
+
+| View | File | Size (bytes) | Committed |
+|---|---|---|---|
+| GDS (SRAMs as empty cells) | `srsa.gds` | 58,696,684 | no |
+| LEF | `srsa.lef` | 55,852 | `views/` |
+| Netlist | `srsa.v` | 5,169,687 | no |
+| Liberty at SS | `srsa_ss.lib` | 263,698 | `views/` |
+| Liberty at FF | `srsa_ff.lib` | 262,663 | `views/` |
+| SPEF | `srsa.spef` | 63,082,211 | no |
+| SDC, functional | `srsa_func.sdc` | 170,514 | no |
+| SDC, scan shift | `srsa_shift.sdc` | 166,475 | no |
+| Slice placement script | `slice_place.tcl` | 7,851 | no |
+| Scan chain table | `srsa_scan.tsv` | 442,453 | `views/` |
+| Spare table | `srsa_spares.tsv` | 84,881 | `views/` |
+
+The LEF keeps release 1.2's boundary (`check-boundary`), and the
+integration notes (Release 2.0) give the Liberty differences, the chain
+lengths and the spare table.
+
+### Targets and results
+
+Measured in run r17 by `signoff` unless the row names one of our scripts.
+
+| Target | Specification or goal | Measured | Met |
+|---|---|---|---|
+| `signoff` on srsa | SIGNOFF PASS from one `make signoff` from a clean checkout, every own script and negative test passing | SIGNOFF FAIL on the power goal alone; every own script passed, and every negative test but two harness cases, fixed after the run | no |
+| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +18.9 ps (func), +3,467 ps (shift at 10 ns) | yes |
+| Setup at SS, func (goal) | >= +13.2 ps | +18.9 ps | yes |
+| Hold at SS, TT and FF | slack >= 0 | +10.3 ps at SS, +10.4 ps at TT, +7.6 ps at FF, in both modes | yes |
+| Hold at FF, func and shift (goal) | >= +5.6 ps | +7.6 ps and +7.6 ps | yes |
+| Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed; port skew 19.1 ps at SS (limit 47.1) | yes |
+| Slew, capacitance | Liberty limits | slew 264.4 ps at SS (limit 320), capacitance 17.2 fF at FF (limit 23.0) | yes |
+| Clock slew at TT | 60 ps | 28.5 ps | yes |
+| Clock skew over the `clk` registers (plan) | 60 ps at SS | 38.4 ps at SS, 29.4 ps at FF (`check-clocks`) | yes |
+| Clock insertion delay (plan) | under half the period at SS (470 ps) | 461 to 500 ps at the `clk` registers, mean 483 ps | no |
+| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | 25.4 to 40.4 ps at SS, 8.2 to 18.6 ps at FF (`check-clocks`) | yes |
+| Cell area, spares included (goal) | <= 6,050 um2 plus the spares' 85.5, never above 6,141 | 6,108.8 um2 (goal 6,135.5) | yes |
+| Logic cell area without spares | <= 6,050 um2 | 6,023.3 um2 (`check-spares`) | yes |
+| Spare area | <= 1.5% of the logic's cell area | 85.50 um2, 1.42% (`check-spares`) | yes |
+| Spare reach and delay cells (plan's bounds) | search and report within 20 um of a cluster with a `clk` flop, ring within 20 um of one with a `ring_clk` flop and 8 delay cells, every register within 60 um; 2 delay cells a cluster, 8 beside a `ring_clk` flop | 16.1, 16.9 and 48.7 um; 49 complete clusters, 134 delay cells (`check-spares`) | yes |
+| Workload power, spares included (goal) | <= 57.5 mW | 57.535 mW, of it 0.063 mW in the spare cells and 43.95 mW in the SRAMs (estimate) | no |
+| Utilization (goal) | 55.5 to 56.5% | 56.2% | yes |
+| Hold cells | <= 3,000, <= 300 on scan links, spare delay cells not counted | 2,887, 274 (`hold-cells`) | yes |
+| Boundary | LEF pins and outline equal to release 1.2's | equal, obstructions to 140.729 um as before (`check-boundary`) | yes |
+| Outline | 226.0 x 141.0 um, 1.6:1 within 0.5% | 226.0 x 141.0 um (1.603) | yes |
+| Edges, layers | stream west, report and ring east, clock and scan south; signals M1 to M7 | as specified (`check-final`) | yes |
+| SLVT share | <= 25% of cells | 15.2% (`check-final`) | yes |
+| Scan | 16 chains within 10 flops, every functional flop on a chain | 16 of 336 to 342, 5,376 functional and 52 spare flops (`check-final`), shifted in simulation (`scan-sim`) | yes |
+| Bit slices on site after routing | >= 95% | 100.0% of 2,283 (`check-final`) | yes |
+| Static IR drop | <= 3% per rail | 0.39% VDD, 0.42% VSS | yes |
+| DRC, LVS, routing | clean | no marker beyond the stock blocks', LVS clean, no router marker | yes |
+| User interval (bench `workload`) | <= 5,500 cycles | 4,812 | yes |
+| Report latency (all bench runs) | <= 3,400 cycles | 2,809 at most | yes |
+| Coverage | 100% lines and branches on the merged design | 100% and 100% | yes |
+| Flag mutants | `decide` planted as a fault and caught; `fail` caught or shown equivalent | `decide`: caught by bench run `reset_core` (`faults`); `fail`: proved equivalent at the ports (`limited-term`) | yes |
+| Mutants (random draw) | 90% and 75% | 28 of 30 and 16 of 20, the survivors of run r03 | yes |
+| Placed cells | about 50,000 | 43,946 | |
+
+What is open or not measured:
+
+- The workload power misses its goal by 0.035 mW. The spare cells draw
+  0.063 mW of it, almost all in the 52 spare flops' clock pins, which run
+  with the free clocks. The `clk` tree also ends about 75 ps later than
+  release 1.2's: the spare flops hung on the root net before the tree draw
+  long branches to the channel and strip clusters, and the balancing pays
+  for them on every branch (`runs/b_release_2_0_builds.rst`). One build was
+  made; hanging the spare flops on a nearby leaf net once the tree is built,
+  or on gated leaves, is the next step and was not tried.
+- The plan's aim of a tree insertion delay under half the period is missed
+  for the same reason (mean 483 ps at SS against 470).
+- The ring node keeps 1,392 hold cells on its data inputs, from
+  `ring_clk`'s 200 ps hold uncertainty.
+- No metal-only trial fix was made on release 2.0, so the spare field's
+  use (routing to the spare outputs, a ring fix's hold at FF) is derived in
+  the plan, not shown (review rows R23, R28 to R30).
+- The placed cell count, 43,946, is below the specification's "about
+  50,000" because `LANES = 2` builds to that size (the plan's Floorplan
+  section).
+- The six survivors of the random mutant draw are those that run r03
+  found to have no effect at the pins.
 
 ## Release 1.2
 
@@ -47,9 +163,12 @@ To rebuild release 1.2, check out its commit in a clean clone, link
 `build/` to an empty folder and run `make signoff`. It builds release 1.1
 first and then the ECO, about 3 hours on 8 threads. With a release 1.1
 build present, `make eco` starts from its final database (about 20
-minutes).
+minutes). ECO 1's patches, scripts, sign-off configuration and views stay
+at that commit; release 2.0 merged the change into the sources and removed
+them from the tree.
 
-ECO 1's views, written by `make eco` into `build/eco1/flow/views/`:
+ECO 1's views, written by `make eco` into `build/eco1/flow/views/`
+(committed under `views/eco1/` at release 1.2's commit):
 
 | View | File | Size (bytes) | Committed |
 |---|---|---|---|
@@ -64,68 +183,9 @@ ECO 1's views, written by `make eco` into `build/eco1/flow/views/`:
 | Slice placement script | `slice_place.tcl` | 7,851 | no |
 | Scan chain table | `srsa_scan.tsv` | 439,304 | `views/eco1/` |
 
-`views/eco1/` holds the LEF, both Liberty files and the scan chain table, and
-the ECO's `rebuilt` check compares them. The integration notes (Release 1.2)
-say what changed at the boundary.
-
-### Targets and results
-
-Measured on the ECO's database in run r15 by `signoff` unless the row names
-one of our scripts. The release 1.1 goals hold on it too, set again in
-`signoff/srsa_eco1.toml` with the ECO's own goals.
-
-| Target | Specification | Measured | Met |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +15.1 ps (func), +3,525 ps (shift at 10 ns) | yes |
-| Hold at SS, TT and FF | slack >= 0 | func and shift: +21.6 ps at SS, +16.7 ps at TT, +8.5 ps at FF | yes |
-| Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed | yes |
-| Slew, capacitance | Liberty limits | slew 264.9 ps at SS (limit 320), capacitance 19.0 fF at FF (limit 23.0) | yes |
-| Clock slew at TT, port skew | 60 ps, 5% | 24.0 ps; 16.8 ps skew at the `clk` port registers at SS (limit 47.1) | yes |
-| Clock skew over the `clk` registers (plan) | 60 ps at SS | 42.1 ps at SS, 26.5 ps at FF (`check-clocks`) | yes |
-| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | 25.9 to 51.4 ps at SS, 12.3 to 25.0 ps at FF (`check-clocks`) | yes |
-| User interval (bench `workload`) | <= 5,500 cycles | 4,812 | yes |
-| Report latency (all bench runs) | <= 3,400 cycles | 2,809 at most | yes |
-| Placed cells | about 50,000 | 42,948 | |
-| Utilization (routed, cells, taps, macros over core) | 56% | 55.9% (`check-final`) | yes |
-| Outline | 226.0 x 141.0 um, 1.6:1 within 0.5% | 226.0 x 141.0 um (1.603) | yes |
-| Edges, layers | stream west, report and ring east, clock and scan south; signals M1 to M7 | as specified (`check-final`) | yes |
-| SLVT share | <= 25% of cells | 14.0% (`check-final`) | yes |
-| Scan | 16 chains within 10 flops | 16 of 333 to 340 (`check-final`), shifted in simulation (`scan-sim`) | yes |
-| Bit slices on site after routing | >= 95% | 99.7% of 2,283 (`check-final`) | yes |
-| Static IR drop | <= 3% per rail | 0.39% VDD, 0.59% VSS | yes |
-| DRC, LVS, routing | clean | no marker beyond the stock blocks', LVS clean, no router marker | yes |
-| Coverage, mutants (patched copy) | 90% lines and branches | 100% and 100%; mutants 28/30, 16/20 | yes |
-| Power (workload, TT) | | 57.02 mW, 43.95 mW of it in the SRAMs (estimate: the typical-only SRAM view's share and the specification's 2.5 mW for each SRAM) | |
-| Release 1.1 goal: setup at SS, func | >= +13.2 ps | +15.1 ps | yes |
-| Release 1.1 goal: hold at FF, func and shift | >= +5.6 ps | +8.5 ps and +8.5 ps | yes |
-| Release 1.1 goal: hold cells, on scan links | <= 3,000, <= 300 | 2,670, 292 (`eco-hold-cells`) | yes |
-| Release 1.1 goal: cell area | <= 6,050 um2 | 6,003.4 um2 | yes |
-| Release 1.1 goal: workload power | <= 57.09 mW | 57.02 mW | yes |
-| ECO 1: start cells moved, cells removed | 0, the tie cell only | 0, 1 (`_67451__3545`, the tie cell of bit 47) | yes |
-| ECO 1: cells added | <= 100 | 8 | yes |
-| ECO 1: nets rerouted | <= 500 | 26 | yes |
-| ECO 1: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | no change beyond the tie cell and the three new flops | yes |
-| ECO 1: new `m_axis_tdata[47]` register at global route | setup at SS, hold at FF | D: +558.7 ps, +16.5 ps; SI: +821.2 ps, +16.6 ps (`eco1_groute.txt`) | yes |
-
-What is open or not measured:
-
-- ECO 1's route takes the clock tree's non-default rule off the untouched
-  root nets while it runs, and sign-off holds such nets to the LEF's
-  spacing only, so the rule's double spacing next to the 27 rerouted nets
-  is judged by no sign-off check. The router's own check on the same route
-  (trial e1f) named none of them.
-- The ring node keeps 1,397 hold cells on its data inputs, from
-  `ring_clk`'s 200 ps hold uncertainty, which neither release touched.
-- The placed cell count, 42,948, is below the specification's "about
-  50,000" because `LANES = 2` builds to that size (the plan's Size section).
-- The worst hold slack at FF (+8.5 ps) leaves the top little room, so the
-  integration notes still ask for flat timing of both instances.
-- Of the set condition of the new flag, dropping `fail` changes nothing at
-  the pins (the flag would set on the edge that loads the result), and
-  dropping `decide` shows only when `fail` is left over from a reset during
-  ranking, which no bench run times. No mutant draw of 31 seeds landed on
-  those terms (the one that landed on the new logic, `limited` stuck at 0,
-  was caught).
+At that commit `views/eco1/` holds the LEF, both Liberty files and the scan
+chain table, and the ECO's `rebuilt` check compares them. The integration
+notes (Release 1.2) say what changed at the boundary.
 
 ## Release 1.1
 
