@@ -158,16 +158,24 @@ module srsa_ring #(
     end
 
     // read data
+    // The shadow is cleared one ring edge after core_reset rises, so in that
+    // ring cycle it still holds the core's counts. The shadow's fields read
+    // 0 whenever core_reset is set, in the same cycle as the core-in-reset
+    // bit.
     reg [31:0] read_data;
+    wire        shadow_readable = ~core_reset;
+    wire        read_busy = shadow_busy & shadow_readable;
+    wire [31:0] read_reports = shadow_reports & {32{shadow_readable}};
+    wire [31:0] read_dropped = shadow_dropped & {32{shadow_readable}};
 
     always @(*) begin
         case (address)
             ADDR_ID:      read_data = ID_VALUE;
             ADDR_CTRL:    read_data = {31'd0, enable};
             ADDR_THRESH:  read_data = {25'd0, spread, threshold};
-            ADDR_STATUS:  read_data = {29'd0, shadow_busy, core_reset, framing_error};
-            ADDR_REPORTS: read_data = shadow_reports;
-            ADDR_DROPPED: read_data = shadow_dropped;
+            ADDR_STATUS:  read_data = {29'd0, read_busy, core_reset, framing_error};
+            ADDR_REPORTS: read_data = read_reports;
+            ADDR_DROPPED: read_data = read_dropped;
             default:      read_data = 32'd0;
         endcase
     end

@@ -1939,6 +1939,106 @@ module srsa_tb;
     check_counters("ring end");
   endtask
 
+  // Reads of STATUS, REPORTS and DROPPED at every ring_clk edge around the
+  // ring's copy of the core reset. The counts are nonzero and a user is in
+  // progress before the reset. The copy takes effect on the fourth ring_clk
+  // edge after the pin falls and is released on the fourth after it rises
+  // (Resets, Minimum length), and a read leaves one ring edge after the
+  // edge that takes it (Register ring). So a read taken at the third edge
+  // after the fall, or later up to the second edge after the rise, meets
+  // the core in reset: STATUS bit 1 is set, and busy, REPORTS and DROPPED
+  // read 0 (Registers). A read taken earlier sees the counts before the
+  // reset, and one taken from the third edge after the rise sees the cleared
+  // core, with no user offered. The reads run back to back, and the pin falls
+  // just after the read at position lead of the run is taken, so that the
+  // read taken at the third edge after the fall is STATUS, REPORTS, STATUS
+  // or DROPPED as lead goes round.
+  task automatic core_reset_read_sweep(input int lead);
+    localparam int READS = 44;
+    localparam logic [7:0] ORDER [4] = '{8'd3, 8'd4, 8'd3, 8'd5};
+    logic [31:0] tags [READS];
+    logic [7:0]  addresses [READS];
+    real         times [READS];
+    logic [47:0] response;
+    bit          got;
+    int unsigned reports_before;
+    int unsigned dropped_before;
+    real         length;
+    real         fall;
+    real         rise;
+    int          count [3];
+
+    queue_user(STYLE_STRUCTURED);
+    wait_idle(60000.0);
+    drop_one();
+    queue_user(STYLE_STRUCTURED);
+    wait_beat_index(200 + random_below(STREAM_TEST, 1000), 20000.0);
+    source_flush();
+    #((STATUS_AGE + 20.0) * 1ns);
+    reports_before = sb_reports;
+    dropped_before = sb_dropped;
+    check(reports_before != 0 && dropped_before != 0 && sb_in_progress,
+          "bench: core reset read sweep needs nonzero counts and a user in progress");
+
+    for (int k = 0; k < READS; k++) begin
+      addresses[k] = ORDER[k % 4];
+      ring_issue(make_word(2'd0, 1'b0, 5'd0, addresses[k], 32'd0), tags[k]);
+    end
+    while (!ring_sample_times.exists(tags[lead]))
+      @(posedge ring_side_clk);
+    #((0.1 + random_below(STREAM_TEST, 97) * 0.1) * 1ns);
+    set_resets(1'b0, 1'b1);
+    fall = core_fall_time;
+    length = RESET_MIN_LENGTH + random_below(STREAM_TEST, 41);
+    #(length * 1ns);
+    set_resets(1'b1, 1'b1);
+    rise = core_rise_time;
+    wait (ring_done_tag >= tags[READS - 1]);
+    foreach (tags[k]) begin
+      check(ring_sample_times.exists(tags[k]), "bench: sweep read without its sample time");
+      times[k] = ring_sample_times[tags[k]];
+    end
+
+    count = '{0, 0, 0};
+    foreach (tags[k]) begin
+      int          after_fall;
+      int          after_rise;
+      int          phase;
+      logic [31:0] expected;
+      logic [31:0] mask;
+      string       name;
+
+      ring_collect(tags[k], response, got);
+      after_fall = (times[k] > fall) ? $rtoi($floor((times[k] - fall) / RING_PERIOD)) + 1 : 0;
+      after_rise = (times[k] > rise) ? $rtoi($floor((times[k] - rise) / RING_PERIOD)) + 1 : 0;
+      phase = (after_fall < 3) ? 0 : (after_rise < 3) ? 1 : 2;
+      count[phase]++;
+      case (addresses[k])
+        8'd3: begin
+          name = "STATUS";
+          mask = 32'h6;
+          expected = (phase == 0) ? 32'h4 : (phase == 1) ? 32'h2 : 32'h0;
+        end
+        8'd4: begin
+          name = "REPORTS";
+          mask = '1;
+          expected = (phase == 0) ? reports_before : 32'd0;
+        end
+        default: begin
+          name = "DROPPED";
+          mask = '1;
+          expected = (phase == 0) ? dropped_before : 32'd0;
+        end
+      endcase
+      check(got && (response[31:0] & mask) == expected,
+            $sformatf("%s read taken at ring_clk edge %0d after the core reset pin fell (%0d after it rose) returned %08h, expected %08h under mask %08h",
+                      name, after_fall, after_rise, got ? response[31:0] : 32'hx, expected, mask));
+    end
+    check(count[0] >= 4 && count[1] >= 4 && count[2] >= 4,
+          $sformatf("bench: core reset read sweep took %0d, %0d and %0d reads before, in and after the reset",
+                    count[0], count[1], count[2]));
+  endtask
+
   task automatic test_reset_core();
     logic [47:0] response;
     bit got;
@@ -1953,6 +2053,11 @@ module srsa_tb;
     drop_one();
     #((STATUS_AGE + 20.0) * 1ns);
     expect_read(8'd3, 32'h1, 32'h1, "framing-error bit after a drop");
+
+    // Register reads at every ring edge around the core reset, with the
+    // onset edge's read on each register in turn
+    for (int lead = 5; lead < 9; lead++)
+      core_reset_read_sweep(lead);
 
     // Core reset in mid-user, the next user offered during the reset and after it
     queue_user(STYLE_STRUCTURED);
