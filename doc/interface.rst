@@ -365,13 +365,15 @@ edge. The node never stalls the ring.
 
 A request with hop 0 is served by this node and leaves as a response of the
 matching kind with hop 0 and the same address. A read response carries the
-register's value. A write response carries the data that was written. Any
+register's value. A write response carries the request's data word
+unchanged, also when the write is refused. Any
 other request leaves with its hop count reduced by one and all other fields
 unchanged. Responses pass unchanged.
 
 A read of an unmapped address returns error 1 and data 0. A write to an
 unmapped address or to a read-only register returns error 1 and changes
-nothing. A cycle with ``ring_in_valid`` low gives a cycle with
+nothing. The response's error bit is this node's verdict. A request's
+incoming error bit is ignored. A cycle with ``ring_in_valid`` low gives a cycle with
 ``ring_out_valid`` low.
 
 Registers
@@ -443,7 +445,8 @@ to CTRL or THRESH, after its own reset ends and after the core's reset ends.
 A write made while a word is on its way is sent as soon as that one is
 acknowledged, so the core always ends with the last value written. The core
 holds ``s_axis_tready`` low after its own reset, and after a ring reset,
-until it has taken such a word.
+until it has taken such a word. Out of reset, a written value reaches the
+core within 8 ring cycles of the ``ring_clk`` edge that takes the write.
 
 Resets
 ------
@@ -475,7 +478,9 @@ between the domains half done.
      - Unaffected
    * - Ring words in flight in the node
      - Unaffected
-     - Lost. ``ring_out_valid`` is low.
+     - A word taken at the first ``ring_clk`` edge after ``ring_rst_n``
+       falls leaves at the second. Words taken from the second edge until
+       the ring leaves reset are lost, and ``ring_out_valid`` is low.
    * - Registers CTRL, THRESH
      - Unaffected, resent to the core when the core reset ends
      - Back to reset values and sent to the core
@@ -497,15 +502,18 @@ copy of a reset, in its own domain or in the other one, passes the same three
 stages and takes effect on the fourth rising edge of its clock after the pin
 falls. On ``ring_clk`` that is up to four ring periods (40 ns) after the pin
 falls, because the pin can fall just after an edge. On ``clk`` the copy is
-released about 4 x 0.941 ns after the pin rises. Both sides of every crossing
-must be in reset together before either is released, so the pin must stay
-low for 40 - 3.8 = 36.2 ns at least. We round this up to four ring periods,
+released on the fourth ``clk`` edge after the pin rises, which comes about
+3 x 0.941 = 2.8 ns after the rise when the first edge comes just after it.
+Both sides of every crossing must be in reset together before either is
+released, so the pin must stay low for 40 - 2.8 = 37.2 ns at least. We round this up to four ring periods,
 40 ns, which also covers the synchronizers' settling.
 
 After the release, the core's logic leaves reset on the fourth ``clk`` edge
 and the ring's on the fourth ``ring_clk`` edge. An access in the first cycle
 after that is served normally: a ring request is answered, and a beat is
-taken once the configuration has arrived.
+taken once the configuration has arrived. A ring word taken at the fourth
+``ring_clk`` edge after ``ring_rst_n`` rises is served, and one taken at any
+of the first three is lost.
 
 Performance
 -----------

@@ -324,7 +324,6 @@ module srsa_tb;
     logic [47:0] word;
     logic [47:0] expected;
     int          data_check;
-    logic [31:0] write_mask;
     logic [31:0] tag;
     bit          mandatory;
     int          fall_count;
@@ -1095,7 +1094,6 @@ module srsa_tb;
     slot.expect_output = ring_in_valid && active;
     slot.expected = ring_in_data;
     slot.data_check = CHECK_EXACT;
-    slot.write_mask = '1;
     slot.fe_value = fe_value;
     slot.fe_unknown = fe_unknown;
     slot.fe_settle = fe_settle;
@@ -1132,17 +1130,14 @@ module srsa_tb;
       slot.data_check = error ? CHECK_WRITE_ERROR : CHECK_WRITE;
       case (address)
         8'd1: begin
-          slot.write_mask = 32'h1;
           ring_ctrl = data[0];
           config_written();
         end
         8'd2: begin
-          slot.write_mask = 32'h7f;
           ring_thresh = data[6:0];
           config_written();
         end
         8'd3: begin
-          slot.write_mask = 32'h1;
           if (data[0])
             framing_error_clear();
         end
@@ -1184,10 +1179,10 @@ module srsa_tb;
         if (data != slot.expected[31:0])
           fail($sformatf("ring word %012h left as %012h, expected %012h", slot.word, out, slot.expected));
       CHECK_WRITE:
-        if (data != request_data && data != (request_data & slot.write_mask))
+        if (data != request_data)
           fail($sformatf("write response %012h to %012h carries other data", out, slot.word));
       CHECK_WRITE_ERROR:
-        if (data != request_data && data != 0)
+        if (data != request_data)
           fail($sformatf("error write response %012h to %012h carries other data", out, slot.word));
       CHECK_STATUS:
         status_word_check(slot, data);
