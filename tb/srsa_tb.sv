@@ -9,7 +9,7 @@ module srsa_tb;
   // add the read on top of that.
   localparam real RING_PERIOD = 10.0;
   localparam real STATUS_AGE = 185.0;
-  localparam real CONFIG_SETTLE = 200.0;
+  localparam real CONFIG_SETTLE = 80.0;
   localparam real SHADOW_CLEAR_DELAY = 60.0;
   localparam real RESET_BIT_DELAY = 60.0;
   localparam real RING_RELEASE_DELAY = 40.0;
