@@ -7,7 +7,8 @@ requirements found four more cases (R10 to R13), and ECO 1 two more (R14
 and R15). Release 2.0's work order was checked before it was issued (R16 to
 R20), the mutant work on the spread-limited flag added R21, and one
 independent review of the plan's spare section, by a reader given the
-requirements and the plan, found R22 to R32. Each row gives the failing
+requirements and the plan, found R22 to R32. A probe of the register reads
+around a core reset, after release 2.0, found R33. Each row gives the failing
 case, its severity, the fix, and the test or run that covers it. The status
 column says what has been run on the current design.
 
@@ -398,3 +399,19 @@ column says what has been run on the current design.
        class. Both budgets are measured.
      - ``hold-cells`` (at most 300 on scan links); sign-off's power goal.
      - passes for hold cells (r17: 274 on scan links); the power goal fails by 0.035 mW, 0.063 mW of it in the spares
+   * - R33
+     - medium
+     - A read of STATUS, REPORTS or DROPPED taken at the third ``ring_clk``
+       edge after ``rst_n`` falls returned core in reset next to the
+       shadow's old busy, REPORTS and DROPPED (STATUS 0x7 with a user in
+       progress): bit 1 came straight from the ring's copy of the core
+       reset, which clears the shadow only at the next ring edge.
+     - The read multiplexer masks busy, REPORTS and DROPPED with the copy,
+       so they read 0 in the same ring cycle as bit 1 rises. The other uses
+       of a reset copy next to state it clears, in the ring node and on the
+       core side of the crossings, read nothing out.
+     - Bench run ``reset_core``: four sweeps of back-to-back reads at every
+       ring edge around a core reset, with nonzero counts and a user in
+       progress, the onset edge's read on each register in turn. It failed
+       on the earlier ring node (6 errors).
+     - passes (bench on the current RTL)

@@ -895,10 +895,15 @@ elsewhere in metal. The gates, tie cells and tie nets are held
 (``dont_touch``) from their stage on, so repair, resizing and the router's
 cleanup leave them alone.
 
-The spare flop has only D tied. Its CLK goes on the ungated ``clk`` root
-net (ring clusters: the ring clock mux's output) before the tree is built,
-so the tree builder gives it a leaf like any free-running register, and a
-fix that takes it into use changes none of the tree's cells. Its SI, SE and
+The spare flop has only D tied. The spare stage puts its CLK on its
+domain's root net, the ungated ``clk`` net or, in ring clusters, the ring
+clock mux's output, so that the scan stitch sees its domain. The tree stage
+takes it off before the tree is built, since the tree builder would draw
+long branches out to the clusters that balancing then pays for on every
+branch, and once the tree stands hangs it on the free-running leaf net of
+its domain (ahead of no clock gate) whose nearest register lies nearest to
+it. A fix that takes the flop into use therefore changes none of the
+tree's cells. Its SI, SE and
 QN join the scan stitch, so the flop is already tested and the chains need
 no new base layers. The tree builder and the restitch cannot connect a held
 instance (ODB-0370), and every hold repair up to the ECO stage may buffer a

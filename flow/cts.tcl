@@ -21,6 +21,26 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# Spare flops off the tree
+# The spare stage hangs each spare flop's clock pin on its domain's root net.
+# Left there, the tree builder draws branches out to the clusters, and in
+# r17 those made the latest leaf group 475 ps against 427 without them, so
+# the balancing delayed every other group to match (more pads and clock
+# power). They come off before the tree and go on the nearest leaf net of
+# their domain once it is built (below).
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match spare_c*_flop_* [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 220 "spare flop [$inst getName] has no clock"
+    }
+    lappend spare_clocks [list $inst [$net getName]]
+    $pin disconnect
+}
+utl::info FLW 221 "[llength $spare_clocks] spare flop clocks off the root nets"
+
 # clock gates split by location
 # A gate whose registers spread along the band reached the far ones through
 # a string of long-wire buffers, up to 60 ps after the rest of the tree
@@ -137,6 +157,68 @@ clock_tree_synthesis \
 # The builder can leave a leaf buffer far from its cluster, and such a
 # wire gave 82 ps of clock slew at TT against the 60 ps limit.
 repair_clock_nets -max_wire_length 40
+
+# Spare flops on leaf nets
+# Each spare flop goes on the leaf net of its own domain, ahead of no clock
+# gate, whose nearest register clock pin is nearest to it, so that a
+# metal-only fix that takes the flop into use changes none of the tree's
+# cells. A leaf net is one that reaches a register clock pin; it is free
+# when the walk up through the tree's buffers meets the domain's root net
+# and no clock gate.
+proc leaf_root {net} {
+    global leaf_root_of
+    set name [$net getName]
+    if {[info exists leaf_root_of($name)]} {
+        return $leaf_root_of($name)
+    }
+    set leaf_root_of($name) $name
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            set input [[$iterm getInst] findITerm A]
+            set leaf_root_of($name) [expr {[$input getNet] eq "NULL" ? "" : [leaf_root [$input getNet]]}]
+        } else {
+            set leaf_root_of($name) [expr {[string match ICG* $master] ? "" : $name}]
+        }
+    }
+    return $leaf_root_of($name)
+}
+
+set spare_roots [lsort -unique [lmap entry $spare_clocks {lindex $entry 1}]]
+set leaf_sinks [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set root [leaf_root $net]
+    if {$root ni $spare_roots} continue
+    lassign [[$inst findITerm CLK] getAvgXY] ok x y
+    dict lappend leaf_sinks $root [list $net $x $y]
+}
+set spare_wire 0
+foreach entry $spare_clocks {
+    lassign $entry inst root
+    if {![dict exists $leaf_sinks $root]} {
+        utl::error FLW 222 "no free leaf net below $root for [$inst getName]"
+    }
+    set box [$inst getBBox]
+    set fx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set fy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach sink [dict get $leaf_sinks $root] {
+        lassign $sink net x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    [$inst findITerm CLK] connect $best
+    set spare_wire [expr {max($spare_wire, $best_distance)}]
+}
+utl::info FLW 223 [format "%d spare flops on free leaf nets, the farthest %.1f um from the nearest register on its net" \
+    [llength $spare_clocks] [expr {double($spare_wire) / [$block getDbUnitsPerMicron]}]]
 
 set_propagated_clock [all_clocks]
 
