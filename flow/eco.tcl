@@ -40,11 +40,12 @@ utl::info FLW 140 [format "$mode, routed: setup %.1f ps, hold %.1f ps (%.1f at F
 # Hold is repaired to 6 ps at either corner, release 1.0's FF hold slack of
 # 5.6 ps rounded up. This stage's extraction read the same worst FF hold as
 # sign-off in r10 and c3 (5.6 and 4.0 ps), so no more is added for the
-# step to sign-off. The setup kept meanwhile is the 13.2 ps of release 1.0
-# plus the 4.3 ps that r10's func setup lost from this stage to sign-off.
+# step to sign-off. The setup kept is the 13.2 ps of release 1.0 plus the
+# 4.3 ps that r10's func setup lost from this stage to sign-off, and the
+# functional repair brings every endpoint up to it.
 set hold_margin 6
 set kept_setup 18
-if {$setup < 0 || $hold < 1e-12 * $hold_margin} {
+if {($mode eq "func" && $setup < 1e-12 * $kept_setup) || $hold < 1e-12 * $hold_margin} {
     # cells and their places before the repair
     set before {}
     foreach inst [$block getInsts] {
@@ -75,7 +76,7 @@ if {$setup < 0 || $hold < 1e-12 * $hold_margin} {
     global_route -start_incremental
     # Setup in shift has the whole 10 ns period, so only hold is repaired.
     if {$mode eq "func"} {
-        repair_timing -setup -setup_margin 0 -repair_tns 100
+        repair_timing -setup -setup_margin $kept_setup -repair_tns 100
     }
 
     # The delay cell's FF delay at a light load covers one and a half times
