@@ -220,6 +220,11 @@ foreach entry $spare_clocks {
 utl::info FLW 223 [format "%d spare flops on free leaf nets, the farthest %.1f um from the nearest register on its net" \
     [llength $spare_clocks] [expr {double($spare_wire) / [$block getDbUnitsPerMicron]}]]
 
+# Free-running registers are few where the datapath is clock-gated, so
+# several clusters can share one distant leaf net, whose long wire would
+# break the clock slew limit. Such wires get buffers as the tree's own did.
+repair_clock_nets -max_wire_length 40
+
 set_propagated_clock [all_clocks]
 
 # leaf balancing
