@@ -7,7 +7,7 @@ to a copy. The figures are those of run r13 unless a section names another.
 Run r13 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
 commit d131200, from an empty build folder with 8 threads. Its views name
 the final stage's content key 3a28f2312c5d5b33c5bb636c89b79ccb in their
-first line. Release 2.0 (run r17) changed the clock tree, the models and the
+first line. Release 2.0 (run r18) changed the clock tree, the models and the
 scan chains, and its own section below gives those figures.
 
 Hand-off views
@@ -513,7 +513,7 @@ Release 2.0 is a new base. It merges ECO 1 into the sources and adds a
 field of spare cells for the next fix, which will change metal and vias
 only (plan, Spare cells). Its views are committed under ``views/`` and name
 the final stage's content key in their first line; the figures here are
-those of run r17 (``runs/r17_release_2_0.rst``).
+those of run r18 (``runs/r18_release_2_0.rst``).
 
 Boundary
 ~~~~~~~~
@@ -524,7 +524,7 @@ new LEF with release 1.2's, which is kept as ``views/release_1.2/srsa.lef``:
 pin names, directions and uses, layers, every pin rectangle, pin order, the
 macro's size, origin, class, symmetry and site, and the extent of the
 obstructions on every layer must be equal. Only the first line, which names
-the content key, may differ. On r17's LEF it reads::
+the content key, may differ. On r18's LEF it reads::
 
     PASS boundary: build/flow/views/srsa.lef against views/release_1.2/srsa.lef: 337 pins, 377 pin rectangles, obstructions on 15 layers
 
@@ -550,59 +550,59 @@ those of release 1.2's load points that the new table covers.
      - FF
    * - ``clk``
      - clock tree path, min and max
-     - +69 to +100
-     - +41 to +48
+     - +49 to +70
+     - +29 to +35
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - clock to output
-     - -26 to +92 (most +64 to +79)
-     - -11 to +50 (most +33 to +40)
+     - -47 to +71
+     - -28 to +38
    * - ``m_axis_tready``
      - setup, hold
-     - -82, +144 to +175
-     - -49 to -40, +76 to +83
+     - -83 to -40, +139 to +165
+     - -26 to -9, +71 to +80
    * - ``s_axis_*``
      - setup, hold
-     - -79 to +76, -68 to +84
-     - -43 to +26, -22 to +45
+     - -66 to -8, +13 to +71
+     - -34 to -7, +9 to +37
    * - ``s_axis_tready``
      - clock to output
-     - +57 to +65
-     - +40 to +43
+     - +54 to +55
+     - +30 to +31
    * - ``ring_in_*``
      - setup, hold
-     - -97 to +123, -126 to +99
-     - -41 to +50, -51 to +42
+     - -80 to +141, -138 to +82
+     - -33 to +63, -61 to +34
    * - ``ring_out_*``
      - clock to output
-     - -384 to +75
-     - -170 to +30
+     - -354 to +61
+     - -155 to +25
    * - ``rst_n``, ``ring_rst_n``
      - setup
-     - -71 to -12
-     - -38 to -8
+     - -76 to +2
+     - -48 to -2
    * - ``scan_in``, ``scan_out``
      - setup and hold, clock to output
-     - -88 to +100, +15 to +98
-     - -52 to +51, +15 to +62
+     - -154 to +161, -62 to +69
+     - -66 to +69, -14 to +44
 
-The ``clk`` tree ends about 75 ps later than release 1.2's (run record
-b1 to b3, "The spare flops and the clock tree"), so every ``clk`` output
-leaves later and every input's setup and hold requirement moves with it.
-The port budgets count from the tree, so the block meets them, but the top
-level must balance its tree to the new clock tree path. The ring outputs
-moved most. Some of them now have stronger output drivers (their load
-tables reach 184 fF where release 1.2's reached 23 fF), and their clock
-to output fell by up to 384 ps at SS, while the ring node's own tree moved
-by under 12 ps.
+The ``clk`` tree ends about 50 to 70 ps later than release 1.2's at SS
+(run r18, build b5), so most ``clk`` outputs leave later and the inputs'
+setup and hold requirements move with it. The port budgets count from the
+tree, so the block meets them, but the top level must balance its tree to
+the new clock tree path. The ring outputs moved most: 43 of the 48
+``ring_out_data`` pins now have load tables that reach 184 fF (release 1.2:
+34, the rest 23 fF), so their drivers are stronger, and their clock to
+output fell by up to 354 ps at SS, while the ring node's own tree moved by
+2 ps.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ``clk`` tree ends about 75 ps later than in release 1.1 and 1.2, which
-the top must balance to (the Clock insertion delay section above gives
-release 1.1's). Our clock check measured, in r17, the late rising edge at
-the registers on sign-off's parasitics with the SDC's derates. The models
-carry their own clock tree path, without derates.
+The ``clk`` tree ends about 50 ps later than in release 1.1 and 1.2 at SS,
+which the top must balance to (the Clock insertion delay section above
+gives release 1.1's). Our clock check measured, on build b5 (run r18), the
+late rising edge at the registers on sign-off's parasitics with the SDC's
+derates. The models carry their own clock tree path, without derates.
 
 .. list-table::
    :header-rows: 1
@@ -614,51 +614,47 @@ carry their own clock tree path, without derates.
      - Mean
      - Latest
      - Skew
-     - Model, min and max (rise)
    * - ``clk``
      - SS
      - 5,239
-     - 461.3 ps
-     - 483.0 ps
-     - 499.7 ps
-     - 38.4 ps
-     - 388.3, 457.5 ps
+     - 439.0 ps
+     - 461.0 ps
+     - 478.4 ps
+     - 39.4 ps
    * - ``clk``
      - FF
      - 5,239
-     - 260.3 ps
-     - 276.7 ps
-     - 289.7 ps
-     - 29.4 ps
-     - 229.3, 268.1 ps
+     - 251.5 ps
+     - 264.1 ps
+     - 276.0 ps
+     - 24.5 ps
    * - ``ring_clk``
      - SS
-     - 201
-     - 220.8 ps
-     - 239.6 ps
-     - 265.9 ps
-     - 45.1 ps
-     - 178.8, 233.1 ps
+     - 202
+     - 210.7 ps
+     - 230.4 ps
+     - 258.7 ps
+     - 48.0 ps
    * - ``ring_clk``
      - FF
-     - 201
-     - 121.1 ps
-     - 132.6 ps
-     - 146.1 ps
-     - 25.1 ps
-     - 101.5, 130.7 ps
+     - 202
+     - 117.3 ps
+     - 128.7 ps
+     - 143.5 ps
+     - 26.2 ps
 
-The register counts include the spare flops, 46 on ``clk`` and 6 on
-``ring_clk``. The block's worst hold slack is
-+7.6 ps at FF in both modes, so the advice to time both instances flat
-(Hold at the top) stands.
+The register counts include the spare flops, 46 on ``clk`` and 7 on
+``ring_clk``. Release 2.0 is not signed off: build b5's worst hold slack
+is +2.9 ps at FF in both modes, and 7 clock pins break the 60 ps slew limit
+at TT (README, Release 2.0). The advice to time both instances flat (Hold
+at the top) stands.
 
 Scan chains
 ~~~~~~~~~~~
 
 The chains were stitched again on release 2.0's clock tree, so every
-position and polarity changed. The 16 chains hold 336 to 342 flops, 5,428
-in all: 5,376 functional flops and 52 spare flops, which shift like any other and are
+position and polarity changed. The 16 chains hold 337 to 341 flops, 5,429
+in all: 5,376 functional flops and 53 spare flops, which shift like any other and are
 marked by their ``spare_`` names in ``views/srsa_scan.tsv``. The table's
 third line gives both counts. Scan patterns must be written again from this
 table.
@@ -666,13 +662,14 @@ table.
 Spare table
 ~~~~~~~~~~~
 
-``views/srsa_spares.tsv`` lists the 872 spare cells of the 49 clusters for
+``views/srsa_spares.tsv`` lists the 879 spare cells of the 49 clusters for
 the team that makes the next fix: instance, kind, cluster, cell, place,
 orientation and the net on each input. Gate inputs sit on the cluster's tie
 nets ``spare_cNN_low`` and ``spare_cNN_high``, outputs are open, and each
-flop has D tied, CLK on a clock leaf (``ring_clk`` in the three clusters at
-the ring node, one flop on each clock in the three that the report and the
-ring node share, ``clk`` elsewhere) and SI, SE and QN on its chain. The cells are held
+flop has D tied, CLK on a free-running leaf net of the clock tree
+(``ring_clk`` in the three clusters at the ring node, one flop on each clock
+in the four that the report and the ring node share, ``clk`` elsewhere) and
+SI, SE and QN on its chain. The cells are held
 (``dont_touch``) in the database, and a fix only reconnects their pins.
 
 .. list-table:: Spare cells by kind
@@ -720,12 +717,12 @@ ring node share, ``clk`` elsewhere) and SI, SE and QN on its chain. The cells ar
      - 5.00
    * - ``flop``
      - ``SDFHx1``
-     - 52
-     - 18.95
+     - 53
+     - 19.31
    * - ``delay``
      - ``HB4xp67``
-     - 134
-     - 13.68
+     - 140
+     - 14.29
    * - ``tielo``
      - ``TIELOx1 (R)``
      - 49
@@ -736,8 +733,8 @@ ring node share, ``clk`` elsewhere) and SI, SE and QN on its chain. The cells ar
      - 2.14
    * - all
      -
-     - 872
-     - 85.50
+     - 879
+     - 86.47
 
 Release 1.2 (ECO 1)
 -------------------

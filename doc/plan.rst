@@ -756,23 +756,24 @@ and measures every endpoint's setup slack at SS on the final database.
      - Median
    * - search
      - 840
-     - 26.6
-     - 219.5
-     - 590.7
+     - 80.8
+     - 292.3
+     - 604.5
    * - report
      - 139
-     - 18.2
-     - 296.7
-     - 560.3
+     - 94.7
+     - 210.1
+     - 507.6
    * - ring node
      - 183
-     - 351.7
-     - 793.4
-     - 4,460.2
+     - 468.6
+     - 785.9
+     - 4,459.8
 
-These are release 2.0's final database (run r17, ``make spare-reach``).
-The field was designed from release 1.2's (run r15), whose figures were
-close: search 40.1, 223.7 and 613.6 ps, report 19.1, 361.1 and 551.7 ps.
+These are release 2.0's final database (run r18, ``make spare-reach``).
+The field was designed from release 1.2's (run r15): search 40.1, 223.7
+and 613.6 ps, report 19.1, 361.1 and 551.7 ps. Release 2.0's ECO stage
+repairs every endpoint to 18 ps of setup, which raised the least slacks.
 
 .. list-table:: Two-gate detour at SS
    :header-rows: 1
@@ -794,8 +795,8 @@ close: search 40.1, 223.7 and 613.6 ps, report 19.1, 361.1 and 551.7 ps.
 
 The setup goal keeps 13.2 ps, so a fix may spend an endpoint's slack less
 that. An endpoint at the search's median can then take a detour of about
-129 um one way, which is most of the die, and one at its 10th percentile
-about 49 um. The report's are about 123 and 67 um, and the ring node
+135 um one way, which is most of the die, and one at its 10th percentile
+about 69 um. The report's are about 116 and 49 um, and the ring node
 reaches over the whole die. The typical endpoint therefore does not set the
 pitch. The tail does. A rectangular grid of 24 by 18.4 um (one cluster per
 442 um2) puts every point within 21 um (Manhattan) of a grid point, which
@@ -813,15 +814,15 @@ for a single detour.
 
 Some endpoints are beyond any metal-only fix. Two spare gates with no
 detour at all take 24.4 ps, so an endpoint with less than 37.6 ps of slack
-cannot take two more gates. On the 2.0 database that is six endpoints: the
-report's ``m_axis_tlast`` handshake register (18.2 ps) and five of the
-search's ``decode`` power bits (26.6 to 37.5 ps). Endpoints under about 108
-ps need a cluster nearer than the grid promises, 28 of them (27 in the
-search, among them the running-best compare-select loop's ``no_less`` at
-67.6 ps). A fix on these needs new base layers, or has to take its gates
-from the side of the path that has slack. ``flow/report_spare_reach.tcl``
-lists every endpoint of the three units under 150 ps (51 on the 2.0
-database).
+cannot take two more gates; on the 2.0 database none is that short.
+Endpoints under about 108 ps need a cluster nearer than the grid promises,
+and there are four: the running-best compare-select loop's ``no_less``
+(80.8 ps), the report's ``m_axis_tlast`` handshake register (94.7 ps) and
+two of the search's ``decode`` power bits (104.4 and 106.9 ps). A fix on
+these needs a cluster within a few um, or new base layers, or has to take
+its gates from the side of the path that has slack.
+``flow/report_spare_reach.tcl`` lists every endpoint of the three units
+under 150 ps (30 on the 2.0 database).
 
 A fix of this size
 ~~~~~~~~~~~~~~~~~~
@@ -872,9 +873,9 @@ flop on each clock and the ring node's eight delay cells.
      - 16 cells, 1.44 um2
    * - Delay cells
      - 0.10 um2 each
-   * - Field of release 2.0 (49 clusters: 28 base, 15 search and report,
-       3 ring, 3 shared; 52 flops, 134 delay cells)
-     - 85.5 um2, 1.42% of the logic's 6,023 um2 (run r17)
+   * - Field of release 2.0 (49 clusters: 28 base, 14 search and report,
+       3 ring, 4 shared; 53 flops, 140 delay cells)
+     - 86.5 um2, 1.44% of the logic's 6,009 um2 (run r18)
    * - Budget
      - at most 1.5% of the logic's cell area (about 90 um2), and the
        utilization goal of 55.5 to 56.5%
@@ -949,8 +950,8 @@ The half-pitch grid leaves no point more than 10.6 um from a grid point,
 and a cluster moves up to about 8 um from its point to clear the slice
 columns, so a register of the search, the report or the ring node lies
 within 20 um of a cluster (a two-gate detour of about 95 ps). Release 2.0
-reads 16.1 um and 16.9 um (run r17). The channels hold one cluster each,
+reads 15.2 um and 15.0 um (run r18). The channels hold one cluster each,
 at the foot of the 45 um above the read registers, so the SRAM enable
 registers at the top of a channel are the farthest from any cluster
-(48.7 um in r17), which the 60 um bound covers. They lie outside the units that
+(49.5 um in r18), which the 60 um bound covers. They lie outside the units that
 a fix is expected to touch.

@@ -73,7 +73,7 @@ with ``lock``, ``rebuilt``, ``faults`` (the planted ``decide`` mutant caught
 by ``reset_core``) and ``record`` passing, and the power goal marked open.
 Commit c4b0772 is the release 2.0 candidate, not signed off.
 
-``runs/release_2.0.txt`` holds the summary and the verdict lines,
+``runs/r17_release_lines.txt`` holds the summary and the verdict lines,
 ``runs/r17_signoff_excerpt.txt`` the sign-off run's verdicts and notes,
 and ``runs/r17_run_excerpt.txt`` the worst paths and the global route's
 congestion.

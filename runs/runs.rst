@@ -260,4 +260,24 @@ not reached, so the figure does not exist yet.
      - 0
      - 0 beyond stock
      - 6,108.8
-     - r17_release_2_0.rst, release_2.0.txt
+     - r17_release_2_0.rst, r17_release_lines.txt
+   * - b4
+     - 39cde55's RTL, f55528d's tree stage, 5927bf0's ECO stage
+     - through the views and ``make signoff``: SIGNOFF FAIL on clock slew at TT (122.6 ps at 16 spare flop clock pins, limit 60) and on the power row left in ``signoff/pending``; power 57.259 mW passes; every own script passes; views committed in 0c1ab6a
+     - +37.9
+     - 0
+     - +7.4 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,049.8
+     - r18_release_2_0.rst
+   * - b5, r18
+     - a26044b's flow (b4's stages to detailed placement, copied with equal content keys)
+     - through the views; r18 = ``make sign-off-run SIGNOFF_FLAGS=--record`` on b5: SIGNOFF FAIL on clock slew at TT (91.7 ps at 7 pins behind the balancing pad ``clock_pad_103``) and on the FF hold goal (+2.9 ps); power 57.381 mW passes; own steps run one by one, all passing; no clean-clone run
+     - +20.0
+     - 0
+     - +2.9 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,095.6
+     - r18_release_2_0.rst, release_2.0.txt

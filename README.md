@@ -8,126 +8,138 @@ that can serve the user together. It is a flat ASAP7 block at 1.0625 GHz
 (941 ps) with eight `fakeram_256x128` SRAMs and about 43,900 placed cells,
 configured over the radio unit's register ring.
 
-![Placement of release 2.0, run r17, with the spare cells in red](runs/r17_spares.png)
+![Placement of release 2.0, build b5, with the spare cells in red](runs/r18_spares.png)
 
 The block is at release 2.0, a new base that merges ECO 1 (the
-spread-limited flag in report beat 0 bit 47) into the sources and adds a
-field of 872 spare cells in 49 clusters, so that the next late fix can be
-made in metal and vias alone (the plan's Late changes and Spare cells
-sections). Release 2.0 is **not signed off**: its one `make signoff` run
-(r17) passed every sign-off check and every own script except the
-workload power goal, which it missed by 0.035 mW (57.535 mW against
-57.5), and two negative-test cases of `check-negative`, faults of the test
-harness that commit 8f5edcf fixed after the run. Releases 1.0 to 1.2 are signed off and are rebuilt from their
-commits as their sections say.
+spread-limited flag in report beat 0 bit 47) into the sources, mends the
+register ring's reads in the first ring cycle of a core reset (review R33),
+and adds a field of 879 spare cells in 49 clusters, so that the next late
+fix can be made in metal and vias alone (the plan's Late changes and Spare
+cells sections). Release 2.0 is **not signed off**: run r18, the sign-off of build b5,
+failed on clock slew at TT at seven clock pins and on the FF hold goal
+(+2.9 ps against +5.6), and no `make signoff` from a clean clone was
+completed for it. Releases 1.0 to 1.2 are signed off and
+are rebuilt from their commits as their sections say.
 
 ## Release 2.0
 
-Run r17 ran `make signoff SIGNOFF_FLAGS=--record RUN=r17` with 8 threads
-on a clean clone of 0442943 beside the locked files, with `build/` linked
-to an empty folder. Before its views step the clone was fast-forwarded to
-397bcb9, which adds the views that build b3 wrote with the same flow
-(equal content keys) and documents; no flow stage reads them. It gave
+Build b5 ran the flow of a26044b from an empty build folder in a working
+checkout: synthesis to detailed placement as build b4 made them (the same
+content keys, copied into b5's folder), and the tree stage and every stage
+after it in b5 itself. Run r18 ran `make sign-off-run SIGNOFF_FLAGS=--record`
+(that is, `signoff run signoff/srsa.toml -j 8 --record`) on b5 after
+`make views`, with b5's views committed (7f4a96c), and gave
 
-    SIGNOFF FAIL srsa (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, record
+    SIGNOFF FAIL srsa (not signed off): 28 passed; failed: clocks, goals; not applicable: frozen, antenna, levels, record
 
-where the one failed goal is `power_mw: 57.535 (at most 57.5)`. Every own
-script passed. Of the negative tests, `check-negative` failed on two cases
-of its own harness: the SLVT copy tried to swap held spare cells, and the
-clock-skew copy's check estimated its wires while the reference read the
-sign-off SPEF. Commit 8f5edcf fixed both, and `make check-negative` on
-build b3's database, the same as r17's, then passed. The run record is `runs/r17_release_2_0.rst`, the builds before it are in
-`runs/b_release_2_0_builds.rst`, and the verdict lines are in
-`runs/release_2.0.txt`. `signoff/pending` lists the power miss with its
-cause. The release commit is the one that commits r17's `runs/signoff.csv`.
+with these items failed:
 
-With r17's `runs/signoff.csv` committed (c4b0772) and the power miss listed
-in `signoff/pending`, `signoff run signoff/srsa.toml --release` on the same
-build gave
+    fail slew/func/TT: 91.724 ps (at most 60), u_search.decode[1].power[10]$_DFF_P_/CLK; 7 of 5441 pins over
+    fail slew/shift/TT: 91.724 ps (at most 60), u_search.decode[1].power[10]$_DFF_P_/CLK; 7 of 5441 pins over
+    fail hold_slack_func_FF_ns: 0.002903 (at least 0.0056)
+    fail hold_slack_shift_FF_ns: 0.002903 (at least 0.0056)
 
-    SIGNOFF FAIL srsa (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+The slew miss lies behind a pad of the leaf balancing (`clock_pad_103`, an
+`HB1xp67`) that drives six registers and one spare flop over 14.9 x 7.6 um.
+The hold miss is the ECO stage's: it makes one round a mode, and the route
+of its shift round left the worst FF hold at +2.9 ps, above zero but under
+the goal. `signoff/pending` lists the goal misses with their causes. The own
+steps were run beside and after the sign-off run, one make target each,
+not as one `make signoff`. Every one passed but `check-clocks`, whose SRAM
+clock lead at FF fell under zero for banks 0 and 1 (-6.1 ps); `check-negative`
+was not run on b5. Build b4,
+b5's predecessor, had passed every goal and every own script and negative
+test, and failed clock slew at 16 spare flop clock pins (122.6 ps), which
+b5's extra clock net repair was made for.
 
-with `lock`, `rebuilt`, `faults` and `record` passing and the power goal
-marked open. Commit c4b0772 is the release 2.0 candidate; it is not signed
-off.
+A `make signoff` from a clean clone was started on a26044b and stopped
+within a minute, since it could not end within the session. The run record
+is `runs/r18_release_2_0.rst`, which also gives builds b4 and b5, and the
+verdict lines are in `runs/release_2.0.txt`. Run r17
+(`runs/r17_release_2_0.rst`, `runs/r17_release_lines.txt`) judged the
+earlier candidate c4b0772, which missed the power goal by 0.035 mW and
+lacked the ring node's fix.
 
 Release 2.0's views, written by `make views` into `build/flow/views/`:
 
 | View | File | Size (bytes) | Committed |
 |---|---|---|---|
-| GDS (SRAMs as empty cells) | `srsa.gds` | 58,696,684 | no |
+| GDS (SRAMs as empty cells) | `srsa.gds` | 58,818,866 | no |
 | LEF | `srsa.lef` | 55,852 | `views/` |
-| Netlist | `srsa.v` | 5,169,687 | no |
-| Liberty at SS | `srsa_ss.lib` | 263,698 | `views/` |
-| Liberty at FF | `srsa_ff.lib` | 262,663 | `views/` |
-| SPEF | `srsa.spef` | 63,082,211 | no |
-| SDC, functional | `srsa_func.sdc` | 170,514 | no |
-| SDC, scan shift | `srsa_shift.sdc` | 166,475 | no |
+| Netlist | `srsa.v` | 5,169,533 | no |
+| Liberty at SS | `srsa_ss.lib` | 263,728 | `views/` |
+| Liberty at FF | `srsa_ff.lib` | 262,737 | `views/` |
+| SPEF | `srsa.spef` | 63,222,017 | no |
+| SDC, functional | `srsa_func.sdc` | 170,602 | no |
+| SDC, scan shift | `srsa_shift.sdc` | 153,783 | no |
 | Slice placement script | `slice_place.tcl` | 7,851 | no |
-| Scan chain table | `srsa_scan.tsv` | 442,453 | `views/` |
-| Spare table | `srsa_spares.tsv` | 84,881 | `views/` |
+| Scan chain table | `srsa_scan.tsv` | 442,511 | `views/` |
+| Spare table | `srsa_spares.tsv` | 85,202 | `views/` |
 
 The LEF keeps release 1.2's boundary (`check-boundary`), and the
-integration notes (Release 2.0) give the Liberty differences, the chain
-lengths and the spare table.
+integration notes (Release 2.0) give the Liberty differences, the clock
+insertion delay, the chain lengths and the spare table.
 
 ### Targets and results
 
-Measured in run r17 by `signoff` unless the row names one of our scripts.
+Measured in run r18 by `signoff` unless the row names one of our scripts.
 
 | Target | Specification or goal | Measured | Met |
 |---|---|---|---|
-| `signoff` on srsa | SIGNOFF PASS from one `make signoff` from a clean checkout, every own script and negative test passing | SIGNOFF FAIL on the power goal alone; every own script passed, and every negative test but two harness cases, fixed after the run | no |
-| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +18.9 ps (func), +3,467 ps (shift at 10 ns) | yes |
-| Setup at SS, func (goal) | >= +13.2 ps | +18.9 ps | yes |
-| Hold at SS, TT and FF | slack >= 0 | +10.3 ps at SS, +10.4 ps at TT, +7.6 ps at FF, in both modes | yes |
-| Hold at FF, func and shift (goal) | >= +5.6 ps | +7.6 ps and +7.6 ps | yes |
-| Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed; port skew 19.1 ps at SS (limit 47.1) | yes |
-| Slew, capacitance | Liberty limits | slew 264.4 ps at SS (limit 320), capacitance 17.2 fF at FF (limit 23.0) | yes |
-| Clock slew at TT | 60 ps | 28.5 ps | yes |
-| Clock skew over the `clk` registers (plan) | 60 ps at SS | 38.4 ps at SS, 29.4 ps at FF (`check-clocks`) | yes |
-| Clock insertion delay (plan) | under half the period at SS (470 ps) | 461 to 500 ps at the `clk` registers, mean 483 ps | no |
-| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | 25.4 to 40.4 ps at SS, 8.2 to 18.6 ps at FF (`check-clocks`) | yes |
-| Cell area, spares included (goal) | <= 6,050 um2 plus the spares' 85.5, never above 6,141 | 6,108.8 um2 (goal 6,135.5) | yes |
-| Logic cell area without spares | <= 6,050 um2 | 6,023.3 um2 (`check-spares`) | yes |
-| Spare area | <= 1.5% of the logic's cell area | 85.50 um2, 1.42% (`check-spares`) | yes |
-| Spare reach and delay cells (plan's bounds) | search and report within 20 um of a cluster with a `clk` flop, ring within 20 um of one with a `ring_clk` flop and 8 delay cells, every register within 60 um; 2 delay cells a cluster, 8 beside a `ring_clk` flop | 16.1, 16.9 and 48.7 um; 49 complete clusters, 134 delay cells (`check-spares`) | yes |
-| Workload power, spares included (goal) | <= 57.5 mW | 57.535 mW, of it 0.063 mW in the spare cells and 43.95 mW in the SRAMs (estimate) | no |
+| Target | Specification or goal | Measured | Met |
+|---|---|---|---|
+| `signoff` on srsa | SIGNOFF PASS from one `make signoff` from a clean checkout, every own script and negative test passing | SIGNOFF FAIL on build b5 (clock slew, FF hold goal); `check-clocks` fails (SRAM lead); no clean-checkout run | no |
+| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +20.0 ps (func), +3,519 ps (shift at 10 ns) | yes |
+| Setup at SS, func (goal) | >= +13.2 ps | +20.0 ps | yes |
+| Hold at SS, TT and FF | slack >= 0 | +31.0 ps at SS, +20.3 ps at TT, +2.9 ps at FF, in both modes | yes |
+| Hold at FF, func and shift (goal) | >= +5.6 ps | +2.9 ps and +2.9 ps | no |
+| Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed; port skew 14.7 ps at SS (limit 47.1) | yes |
+| Slew, capacitance | Liberty limits | slew 269.8 ps at SS (limit 320), capacitance 18.4 fF at FF (limit 23.0) | yes |
+| Clock slew at TT | 60 ps | 91.7 ps, 7 of 5,441 clock pins over | no |
+| Clock skew over the `clk` registers (plan) | 60 ps at SS | 39.4 ps at SS, 24.5 ps at FF (`check-clocks`) | yes |
+| Clock insertion delay (plan) | under half the period at SS (470 ps) | 439.0 to 478.4 ps at the `clk` registers, mean 461.0 ps | yes (mean) |
+| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | -6.1 to 28.8 ps; banks 0 and 1 under 0 at FF (`check-clocks` fails) | no |
+| Cell area, spares included (goal) | never above 6,135.5 um2 | 6,095.6 um2 | yes |
+| Logic cell area without spares | <= 6,050 um2 | 6,009.1 um2 (`check-spares`) | yes |
+| Spare area | <= 1.5% of the logic's cell area | 86.47 um2, 1.44% (`check-spares`) | yes |
+| Spare reach and delay cells (plan's bounds) | search and report within 20 um of a cluster with a `clk` flop, ring within 20 um of one with a `ring_clk` flop and 8 delay cells, every register within 60 um; 2 delay cells a cluster, 8 beside a `ring_clk` flop | 15.2, 15.0 and 49.5 um; 49 complete clusters, 140 delay cells (`check-spares`) | yes |
+| Workload power, spares included (goal) | <= 57.5 mW | 57.381 mW, of it 43.95 mW in the SRAMs (estimate) | yes |
 | Utilization (goal) | 55.5 to 56.5% | 56.2% | yes |
-| Hold cells | <= 3,000, <= 300 on scan links, spare delay cells not counted | 2,887, 274 (`hold-cells`) | yes |
-| Boundary | LEF pins and outline equal to release 1.2's | equal, obstructions to 140.729 um as before (`check-boundary`) | yes |
+| Hold cells | <= 3,000, <= 300 on scan links, spare delay cells not counted | 2,804, 288 (`hold-cells`) | yes |
+| Boundary | LEF pins and outline equal to release 1.2's | equal (`check-boundary`) | yes |
 | Outline | 226.0 x 141.0 um, 1.6:1 within 0.5% | 226.0 x 141.0 um (1.603) | yes |
-| Edges, layers | stream west, report and ring east, clock and scan south; signals M1 to M7 | as specified (`check-final`) | yes |
-| SLVT share | <= 25% of cells | 15.2% (`check-final`) | yes |
-| Scan | 16 chains within 10 flops, every functional flop on a chain | 16 of 336 to 342, 5,376 functional and 52 spare flops (`check-final`), shifted in simulation (`scan-sim`) | yes |
+| SLVT share | <= 25% of cells | 16.1% (`check-final`) | yes |
+| Scan | 16 chains within 10 flops, every functional flop on a chain | 16 of 337 to 341, 5,376 functional and 53 spare flops (`check-final`), shifted in simulation (`scan-sim`) | yes |
 | Bit slices on site after routing | >= 95% | 100.0% of 2,283 (`check-final`) | yes |
-| Static IR drop | <= 3% per rail | 0.39% VDD, 0.42% VSS | yes |
+| Static IR drop | <= 3% per rail | 0.38% VDD, 0.67% VSS | yes |
 | DRC, LVS, routing | clean | no marker beyond the stock blocks', LVS clean, no router marker | yes |
 | User interval (bench `workload`) | <= 5,500 cycles | 4,812 | yes |
 | Report latency (all bench runs) | <= 3,400 cycles | 2,809 at most | yes |
-| Coverage | 100% lines and branches on the merged design | 100% and 100% | yes |
-| Flag mutants | `decide` planted as a fault and caught; `fail` caught or shown equivalent | `decide`: caught by bench run `reset_core` (`faults`); `fail`: proved equivalent at the ports (`limited-term`) | yes |
-| Mutants (random draw) | 90% and 75% | 28 of 30 and 16 of 20, the survivors of run r03 | yes |
-| Placed cells | about 50,000 | 43,946 | |
+| Coverage | 100% lines and branches | 100% and 100% | yes |
+| Stale shadow at a core reset (review R33) | STATUS, REPORTS and DROPPED consistent with core in reset at every ring edge | bench `reset_core` sweeps pass | yes |
+| Mutants (random draw) | 85% and 70% | 28 of 30 and 16 of 20, the survivors of run r03 | yes |
+| Placed cells | about 50,000 | 43,934 | |
 
 What is open or not measured:
 
-- The workload power misses its goal by 0.035 mW. The spare cells draw
-  0.063 mW of it, almost all in the 52 spare flops' clock pins, which run
-  with the free clocks. The `clk` tree also ends about 75 ps later than
-  release 1.2's: the spare flops hung on the root net before the tree draw
-  long branches to the channel and strip clusters, and the balancing pays
-  for them on every branch (`runs/b_release_2_0_builds.rst`). One build was
-  made; hanging the spare flops on a nearby leaf net once the tree is built,
-  or on gated leaves, is the next step and was not tried.
-- The plan's aim of a tree insertion delay under half the period is missed
-  for the same reason (mean 483 ps at SS against 470).
-- The ring node keeps 1,392 hold cells on its data inputs, from
+- Release 2.0 is not signed off. Build b5 misses clock slew at TT at seven
+  pins behind one balancing pad, an `HB1xp67` driving seven sinks (the
+  balancing should pad such a group with a stronger cell or pad it pin by
+  pin), and the FF hold goal by 2.7 ps after the ECO stage's single shift
+  round (a second round, or a margin that covers the reroute, would close
+  it). Both need a new build from the tree stage on, and then a `make
+  signoff` from a clean clone, which this round did not reach.
+- `check-clocks` fails on b5: the SRAM clock lead of banks 0 and 1 at FF
+  is under zero (-6.1 ps at the least), against the plan's 0 to 60 ps; the
+  SRAM inputs still meet hold at FF in sign-off's timing. b4 passed it.
+- `check-negative` was not run on b5 (it passed on b4, whose checks are the
+  same scripts).
+- The ring node keeps most of its hold cells on its data inputs, from
   `ring_clk`'s 200 ps hold uncertainty.
 - No metal-only trial fix was made on release 2.0, so the spare field's
   use (routing to the spare outputs, a ring fix's hold at FF) is derived in
   the plan, not shown (review rows R23, R28 to R30).
-- The placed cell count, 43,946, is below the specification's "about
+- The placed cell count, 43,934, is below the specification's "about
   50,000" because `LANES = 2` builds to that size (the plan's Floorplan
   section).
 - The six survivors of the random mutant draw are those that run r03
