@@ -157,6 +157,21 @@ proc clock_pad_cells {delay table} {
     return $cells
 }
 
+# Pad cells for registers that a tree cell drives itself. A delay cell is
+# weak: in r18 one HB1xp67 drove six registers and a spare flop over
+# 14.9 x 7.6 um, and its clock slew read 91.7 ps at TT against the 60 ps
+# limit. With more than one sink the chain therefore ends in a buffer, and
+# the delay cells ahead of it make up the rest.
+proc clock_pad_sinks_cells {delay table sinks} {
+    set cells [clock_pad_cells $delay $table]
+    if {$sinks < 2 || ![llength $cells] || [regexp {^BUF} [lindex $cells end]]} {
+        return $cells
+    }
+    set driver [expr {$sinks > 8 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set rest [clock_pad_cells [expr {$delay - [dict get $table BUFx2_ASAP7_75t_L]}] $table]
+    return [concat $rest $driver]
+}
+
 # The tree below a net, timed. The caller estimates the parasitics first.
 proc clock_walk {root_net} {
     global clock_children clock_latest clock_sinks clock_pins clock_direct
@@ -204,7 +219,7 @@ proc clock_balance_pass {root_net table margin {target ""}} {
             if {[info exists clock_direct($inst)]} {
                 set early [expr {$target - $clock_direct($inst) - $shift - $margin}]
                 if {$early >= $smallest} {
-                    set masters [clock_pad_cells $early $table]
+                    set masters [clock_pad_sinks_cells $early $table [llength $clock_pins($inst)]]
                     clock_pad_sinks $inst $clock_pins($inst) $masters
                     incr padded
                     incr cells [llength $masters]
