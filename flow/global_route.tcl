@@ -4,6 +4,7 @@ set input $build_dir/14_trim.odb
 set timing 1
 set ::clock_tree_built 1
 source $flow_dir/load.tcl
+source $flow_dir/groute_end.tcl
 
 set_dont_use [get_lib_cells $dont_use_cells]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
@@ -46,8 +47,7 @@ repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10
 detailed_placement
-global_route -end_incremental \
-    -congestion_report_file $build_dir/report/congestion_repair.rpt
+end_incremental_route -congestion_report_file $build_dir/report/congestion_repair.rpt
 
 # Hold buffers and their legalization cost setup again (27 ps in the second
 # pass), so setup gets a second round on the new routes, with 15 ps kept
@@ -59,8 +59,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 15 -repair_tns 100
 detailed_placement
-global_route -end_incremental \
-    -congestion_report_file $build_dir/report/congestion_repair.rpt
+end_incremental_route -congestion_report_file $build_dir/report/congestion_repair.rpt
 
 global_connect
 estimate_parasitics -global_routing

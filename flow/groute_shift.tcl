@@ -10,6 +10,7 @@ set timing 1
 set ::clock_tree_built 1
 set sdc_file $flow_dir/srsa_shift.sdc
 source $flow_dir/load.tcl
+source $flow_dir/groute_end.tcl
 
 if {![grt::have_routes]} {
     utl::error FLW 121 "the database has no global routes"
@@ -38,8 +39,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 5
 detailed_placement
-global_route -end_incremental \
-    -congestion_report_file $build_dir/report/congestion_shift.rpt
+end_incremental_route -congestion_report_file $build_dir/report/congestion_shift.rpt
 
 global_connect
 estimate_parasitics -global_routing
