@@ -17,5 +17,13 @@ spare cells, so that the next fix can change metal and vias only. The plan's
 late changes section describes both, and the integration notes list the
 spare table that such a fix starts from.
 
-ECO 1's patches, scripts and sign-off configuration stay at release 1.2's
-commit. The README says how each earlier release is rebuilt.
+ECO 1
+-----
+
+``eco/eco1/`` keeps ECO 1's patches, database and picture scripts, test
+targets (``eco1_tests.mk``) and sign-off configuration (``srsa_eco1.toml``),
+byte for byte as they are at release 1.2's commit, 4dd7049. They run at that
+commit, where they lie in ``eco/`` and ``signoff/`` and ``make eco`` calls
+them (the README's Release 1.2 section says how). At this commit they are
+outside the build and CI: no make target, test or ``signoff`` configuration
+reads them, and ``make_copy.sh`` takes patches from ``eco/`` only.

@@ -175,9 +175,10 @@ To rebuild release 1.2, check out its commit in a clean clone, link
 `build/` to an empty folder and run `make signoff`. It builds release 1.1
 first and then the ECO, about 3 hours on 8 threads. With a release 1.1
 build present, `make eco` starts from its final database (about 20
-minutes). ECO 1's patches, scripts, sign-off configuration and views stay
-at that commit; release 2.0 merged the change into the sources and removed
-them from the tree.
+minutes). Release 2.0 merged the change into the sources, so no build at
+this commit runs ECO 1: its patches, scripts and sign-off configuration
+lie in `eco/eco1/`, outside the build and CI, as they are at 4dd7049, the
+commit at which they run. ECO 1's views stay at that commit.
 
 ECO 1's views, written by `make eco` into `build/eco1/flow/views/`
 (committed under `views/eco1/` at release 1.2's commit):
@@ -319,7 +320,7 @@ The block is flat, so there is no flat-timing script across a hierarchy:
 | `flow/` | Constraints by mode, ORFS settings, our own stage scripts |
 | `signoff/` | Sign-off configuration and the specification's limits |
 | `views/` | LEF, Liberty, scan chain table and spare table of the signing run, for the top level; release 1.2's LEF in `views/release_1.2/` for the boundary check |
-| `eco/` | The script that applies a late change's patches to a copy of the frozen sources |
+| `eco/` | The script that applies a late change's patches to a copy of the frozen sources; release 1.2's ECO 1 in `eco/eco1/`, run at its own commit only |
 | `runs/` | Run table, run records, report excerpts, layout pictures |
 
 ## Tools
