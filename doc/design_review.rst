@@ -218,7 +218,7 @@ column says what has been run on the current design.
        every cluster with a ``ring_clk`` flop, two in every other.
      - ``check-spares`` (``delay_cells``, ``ring_reach``); release 2.1's fix
        closes hold at FF with spare cells only.
-     - count passes (r18: 8 at the ring node, 2 elsewhere); release 2.1
+     - count passes (r19: 8 at the ring node, 2 elsewhere); release 2.1
        not yet made
    * - R17
      - high
@@ -229,7 +229,7 @@ column says what has been run on the current design.
        endpoints and the timed two-gate detour; the endpoints that no
        metal-only fix reaches are named in the plan.
      - ``spare-reach`` on the final database; release 2.1's setup at SS.
-     - passes: the plan gives r18's table and names the endpoints out of reach
+     - passes: the plan gives r19's table and names the endpoints out of reach
    * - R18
      - high
      - Spare scan flops off the chains fail the floorplan check's flop count
@@ -240,7 +240,7 @@ column says what has been run on the current design.
        counts them apart from the functional flops.
      - ``scan-sim`` over every chain, ``check-floorplan`` and
        ``check-final`` with the spares.
-     - passes (r18): 53 spare flops on the 16 chains of 337 to 341, ``scan-sim``, ``check-floorplan`` and ``check-final`` count them apart
+     - passes (r19): 53 spare flops on the 16 chains of 337 to 341, ``scan-sim``, ``check-floorplan`` and ``check-final`` count them apart
    * - R19
      - high
      - Logic area without spares, spare area, reach, hold cells and the
@@ -250,7 +250,7 @@ column says what has been run on the current design.
        6,141 um2. The other bounds are in own scripts with negative tests.
      - ``check-spares``, ``hold-cells``, ``check-boundary`` and their
        negatives in ``make signoff``.
-     - passes (r18: every own script and negative test that ran on build b5 passes; the power goal passes at 57.381 mW; b5 fails clock slew and the FF hold goal, not from the spare field's checks)
+     - passes (r19: every own script and negative test passes in ``make signoff``; the power goal passes at 57.362 mW; SIGNOFF PASS)
    * - R20
      - medium
      - The bench already has twelve runs, the most that sign-off allows, and
@@ -297,7 +297,7 @@ column says what has been run on the current design.
        that.
      - The flow through the final stage with no RSZ-3009; hold at FF on
        sign-off; ``check-spares`` (``spares``).
-     - passes (r18: no RSZ-3009, 53 spare flops held in the final stage)
+     - passes (r19: no RSZ-3009, 53 spare flops held in the final stage)
    * - R23
      - high
      - Six delay cells at the ring node are too few. In a chain each
@@ -321,7 +321,7 @@ column says what has been run on the current design.
        moves the search's and report's clusters away and shows the check
        failing. Spares are FIRM after the first legalization.
      - ``check-spares`` and ``check-spares-negative`` in ``make signoff``.
-     - passes (r18: ``check-spares`` and its negative test)
+     - passes (r19: ``check-spares`` and its negative test)
    * - R25
      - medium
      - The plan's reach figures left out the kept 13.2 ps and understated the
@@ -330,7 +330,7 @@ column says what has been run on the current design.
      - Figures corrected in the plan. The half-pitch grid runs to the
        strip's west edge.
      - ``spare-reach`` and ``check-spares`` on the final database.
-     - passes (r18: reach 15.2 and 15.0 um against 20)
+     - passes (r19: reach 15.2 and 15.0 um against 20)
    * - R26
      - medium
      - Where the report and the ring node overlap, ring clusters carried only
@@ -339,7 +339,7 @@ column says what has been run on the current design.
      - Clusters in the overlap carry a flop on each clock and the ring's
        eight delay cells.
      - ``check-spares`` (``unit_reach`` with a ``clk`` flop, ``ring_reach``).
-     - passes (r18: 46 clusters with a ``clk`` flop, 7 with a ``ring_clk`` flop)
+     - passes (r19: 46 clusters with a ``clk`` flop, 7 with a ``ring_clk`` flop)
    * - R27
      - medium
      - The slack table was release 1.2's, not the 2.0 database's, and the
@@ -347,7 +347,7 @@ column says what has been run on the current design.
      - The run record gives the table on the 2.0 database and the endpoints
        under each threshold from ``spare-reach``.
      - ``spare-reach`` in ``make signoff``.
-     - passes (r18 run record and the plan)
+     - passes (r19 run record and the plan)
    * - R28
      - medium
      - The plan did not count the gates that a new flop needs around it
@@ -388,7 +388,7 @@ column says what has been run on the current design.
        registers at a channel's top are then the farthest registers from a
        cluster, which the 60 um bound for every register covers.
      - ``check-spares`` (``register_reach``).
-     - passes (r18: 49.5 um against 60)
+     - passes (r19: 49.5 um against 60)
    * - R32
      - low
      - The scan-link hold budget (300) and the power headroom (0.48 mW under
@@ -398,7 +398,7 @@ column says what has been run on the current design.
        net, and the ring spare flops' links fall in the ring node's own SI
        class. Both budgets are measured.
      - ``hold-cells`` (at most 300 on scan links); sign-off's power goal.
-     - passes (r18: 288 hold cells on scan links; power 57.381 mW against 57.5)
+     - passes (r19: 296 hold cells on scan links; power 57.362 mW against 57.5)
    * - R33
      - medium
      - A read of STATUS, REPORTS or DROPPED taken at the third ``ring_clk``
@@ -414,4 +414,6 @@ column says what has been run on the current design.
        ring edge around a core reset, with nonzero counts and a user in
        progress, the onset edge's read on each register in turn. It failed
        on the earlier ring node (6 errors).
-     - passes (bench on the current RTL)
+     - passes (bench on the current RTL; in r19, sign-off's bench ran
+       ``reset_core`` on the RTL and its gate-level runs on the final
+       netlist, and both passed)

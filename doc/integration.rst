@@ -7,7 +7,7 @@ to a copy. The figures are those of run r13 unless a section names another.
 Run r13 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
 commit d131200, from an empty build folder with 8 threads. Its views name
 the final stage's content key 3a28f2312c5d5b33c5bb636c89b79ccb in their
-first line. Release 2.0 (run r18) changed the clock tree, the models and the
+first line. Release 2.0 (run r19) changed the clock tree, the models and the
 scan chains, and its own section below gives those figures.
 
 Hand-off views
@@ -513,7 +513,7 @@ Release 2.0 is a new base. It merges ECO 1 into the sources and adds a
 field of spare cells for the next fix, which will change metal and vias
 only (plan, Spare cells). Its views are committed under ``views/`` and name
 the final stage's content key in their first line; the figures here are
-those of run r18 (``runs/r18_release_2_0.rst``).
+those of run r19 (``runs/r19_release_2_0.rst``).
 
 Boundary
 ~~~~~~~~
@@ -524,7 +524,7 @@ new LEF with release 1.2's, which is kept as ``views/release_1.2/srsa.lef``:
 pin names, directions and uses, layers, every pin rectangle, pin order, the
 macro's size, origin, class, symmetry and site, and the extent of the
 obstructions on every layer must be equal. Only the first line, which names
-the content key, may differ. On r18's LEF it reads::
+the content key, may differ. On r19's LEF it reads::
 
     PASS boundary: build/flow/views/srsa.lef against views/release_1.2/srsa.lef: 337 pins, 377 pin rectangles, obstructions on 15 layers
 
@@ -550,58 +550,58 @@ those of release 1.2's load points that the new table covers.
      - FF
    * - ``clk``
      - clock tree path, min and max
-     - +49 to +70
-     - +29 to +35
+     - +41 to +68
+     - +23 to +32
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - clock to output
-     - -47 to +71
-     - -28 to +38
+     - -62 to +67
+     - -37 to +37
    * - ``m_axis_tready``
      - setup, hold
-     - -83 to -40, +139 to +165
-     - -26 to -9, +71 to +80
+     - -100 to -58, +110 to +115
+     - -31 to -14, +55 to +61
    * - ``s_axis_*``
      - setup, hold
-     - -66 to -8, +13 to +71
-     - -34 to -7, +9 to +37
+     - -58 to +79, -69 to +64
+     - -30 to +32, -27 to +32
    * - ``s_axis_tready``
      - clock to output
-     - +54 to +55
-     - +30 to +31
+     - +102 to +108
+     - +73 to +78
    * - ``ring_in_*``
      - setup, hold
-     - -80 to +141, -138 to +82
-     - -33 to +63, -61 to +34
+     - -79 to +148, -147 to +82
+     - -33 to +66, -64 to +33
    * - ``ring_out_*``
      - clock to output
-     - -354 to +61
-     - -155 to +25
+     - -353 to +91
+     - -155 to +38
    * - ``rst_n``, ``ring_rst_n``
      - setup
-     - -76 to +2
-     - -48 to -2
+     - -60 to -3
+     - -36 to -4
    * - ``scan_in``, ``scan_out``
      - setup and hold, clock to output
-     - -154 to +161, -62 to +69
-     - -66 to +69, -14 to +44
+     - -141 to +64, -65 to +147; -62 to +67
+     - -58 to +25, -22 to +61; -13 to +45
 
-The ``clk`` tree ends about 50 to 70 ps later than release 1.2's at SS
-(run r18, build b5), so most ``clk`` outputs leave later and the inputs'
+The ``clk`` tree ends about 40 to 70 ps later than release 1.2's at SS
+(run r19), so most ``clk`` outputs leave later and the inputs'
 setup and hold requirements move with it. The port budgets count from the
 tree, so the block meets them, but the top level must balance its tree to
 the new clock tree path. The ring outputs moved most: 43 of the 48
 ``ring_out_data`` pins now have load tables that reach 184 fF (release 1.2:
 34, the rest 23 fF), so their drivers are stronger, and their clock to
-output fell by up to 354 ps at SS, while the ring node's own tree moved by
-2 ps.
+output fell by up to 353 ps at SS, while the ring node's own tree moved by
+3 ps.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ``clk`` tree ends about 50 ps later than in release 1.1 and 1.2 at SS,
-which the top must balance to (the Clock insertion delay section above
-gives release 1.1's). Our clock check measured, on build b5 (run r18), the
-late rising edge at the registers on sign-off's parasitics with the SDC's
+The ``clk`` tree ends about 40 to 50 ps later than in release 1.1 and 1.2
+at SS, which the top must balance to (the Clock insertion delay section
+above gives release 1.1's). Our clock check measured, in run r19, the late
+rising edge at the registers on sign-off's parasitics with the SDC's
 derates. The models carry their own clock tree path, without derates.
 
 .. list-table::
@@ -617,37 +617,36 @@ derates. The models carry their own clock tree path, without derates.
    * - ``clk``
      - SS
      - 5,239
-     - 439.0 ps
-     - 461.0 ps
-     - 478.4 ps
-     - 39.4 ps
+     - 428.7 ps
+     - 456.0 ps
+     - 475.6 ps
+     - 47.0 ps
    * - ``clk``
      - FF
      - 5,239
-     - 251.5 ps
-     - 264.1 ps
-     - 276.0 ps
-     - 24.5 ps
+     - 247.9 ps
+     - 261.2 ps
+     - 273.3 ps
+     - 25.4 ps
    * - ``ring_clk``
      - SS
      - 202
-     - 210.7 ps
-     - 230.4 ps
-     - 258.7 ps
-     - 48.0 ps
+     - 211.7 ps
+     - 231.5 ps
+     - 259.8 ps
+     - 48.1 ps
    * - ``ring_clk``
      - FF
      - 202
-     - 117.3 ps
-     - 128.7 ps
-     - 143.5 ps
-     - 26.2 ps
+     - 117.7 ps
+     - 129.3 ps
+     - 144.0 ps
+     - 26.3 ps
 
 The register counts include the spare flops, 46 on ``clk`` and 7 on
-``ring_clk``. Release 2.0 is not signed off: build b5's worst hold slack
-is +2.9 ps at FF in both modes, and 7 clock pins break the 60 ps slew limit
-at TT (README, Release 2.0). The advice to time both instances flat (Hold
-at the top) stands.
+``ring_clk``. Run r19's worst hold slack in the block is +10.0 ps at FF in
+both modes. The advice to time both instances flat (Hold at the top)
+stands.
 
 Scan chains
 ~~~~~~~~~~~

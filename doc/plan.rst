@@ -282,7 +282,12 @@ put pad cells ahead of its top cell, at the highest node that serves, so
 that its latest group ends near the latest group of the whole tree. The
 pads are single cells or chains of ``BUFx2`` (17 to 25 ps at SS), ``HB1``
 to ``HB4`` delay cells (30 to 63 ps), and three passes on the new timing
-bring every group within about one small pad of the target. The routes
+bring every group within about one small pad of the target. Where a tree
+cell drives registers of its own beside the rest of the tree, their pad
+goes between the cell and those registers, and with more than one register
+it ends in a ``BUFx2`` (a ``BUFx4`` above eight), the delay cells ahead of
+it making up the rest: in r18 an ``HB1`` alone drove seven clock pins over
+14.9 x 7.6 um at 91.7 ps of clock slew at TT, against the 60 ps limit. The routes
 change the spread again, since a placement estimate misses long wires
 unevenly, so after a first global route the trim stage repeats two passes
 on the routed estimate. In trial c2 from r08's placement the tree stage
@@ -353,11 +358,15 @@ the lead that the macro's 50 ps of hold needs (see Budgets). Routed, the feed
 wires come out faster than estimated. In r08 a lead of 50 ps at the tree
 stage read 40 to 73 ps at global route and 63 to 91 ps at SS on sign-off's
 parasitics (31 to 49 ps at FF). The trim stage therefore pads each pair's
-buffer down to a lead of 15 ps on the routed estimate, which r08's
-difference of 6 to 23 ps between global route and sign-off turns into the
-planned 30 to 40 ps. In r10 the trim left leads of 17.7 to 31.5 ps at global
-route, and sign-off's parasitics gave 20.6 to 42.4 ps at SS and 8.9 to
-21.4 ps at FF, all inside the window of 0 to 60 ps.
+buffer down to a lead on the routed estimate. Up to run r18 that lead was
+15 ps, from r08's difference of 6 to 23 ps between global route and
+sign-off. On release 2.0's tree the difference shrank to 4 to 6 ps, the
+pads on a pair's ``BUFx12`` came out up to 12 ps longer than their table
+delay, and the FF leads lie 5 to 22 ps under the SS ones, so r18 read 7.4
+to 28.8 ps at SS and -6.1 to 7.3 ps at FF, two banks under zero. The trim
+now pads to the plan's 35 ps. In r19 it left 35.1 to 49.2 ps at global
+route, and sign-off's parasitics gave 36.5 to 51.9 ps at SS and 8.7 to
+22.1 ps at FF, inside the window of 0 to 60 ps.
 
 ``ring_clk`` enters at the south edge below the east strip and passes
 ``srsa_clock_mux`` into a short tree of its own. In test mode the mux takes
@@ -756,21 +765,21 @@ and measures every endpoint's setup slack at SS on the final database.
      - Median
    * - search
      - 840
-     - 80.8
-     - 292.3
-     - 604.5
+     - 74.8
+     - 308.0
+     - 598.4
    * - report
      - 139
-     - 94.7
-     - 210.1
-     - 507.6
+     - 93.0
+     - 206.1
+     - 501.7
    * - ring node
      - 183
-     - 468.6
-     - 785.9
-     - 4,459.8
+     - 466.0
+     - 785.7
+     - 4,457.8
 
-These are release 2.0's final database (run r18, ``make spare-reach``).
+These are release 2.0's final database (run r19, ``make spare-reach``).
 The field was designed from release 1.2's (run r15): search 40.1, 223.7
 and 613.6 ps, report 19.1, 361.1 and 551.7 ps. Release 2.0's ECO stage
 repairs every endpoint to 18 ps of setup, which raised the least slacks.
@@ -816,13 +825,13 @@ Some endpoints are beyond any metal-only fix. Two spare gates with no
 detour at all take 24.4 ps, so an endpoint with less than 37.6 ps of slack
 cannot take two more gates; on the 2.0 database none is that short.
 Endpoints under about 108 ps need a cluster nearer than the grid promises,
-and there are four: the running-best compare-select loop's ``no_less``
-(80.8 ps), the report's ``m_axis_tlast`` handshake register (94.7 ps) and
-two of the search's ``decode`` power bits (104.4 and 106.9 ps). A fix on
-these needs a cluster within a few um, or new base layers, or has to take
-its gates from the side of the path that has slack.
-``flow/report_spare_reach.tcl`` lists every endpoint of the three units
-under 150 ps (30 on the 2.0 database).
+and there are nine: six of the search's ``decode`` power bits (74.8 to
+100.1 ps), the running-best compare-select loop's ``no_less`` (75.7 ps),
+and the report's ``report_done`` and ``m_axis_tlast`` handshake registers
+(93.0 and 104.4 ps). A fix on these needs a cluster within a few um, or
+new base layers, or has to take its gates from the side of the path that
+has slack. ``flow/report_spare_reach.tcl`` lists every endpoint of the
+three units under 150 ps (29 on the 2.0 database).
 
 A fix of this size
 ~~~~~~~~~~~~~~~~~~
@@ -875,7 +884,7 @@ flop on each clock and the ring node's eight delay cells.
      - 0.10 um2 each
    * - Field of release 2.0 (49 clusters: 28 base, 14 search and report,
        3 ring, 4 shared; 53 flops, 140 delay cells)
-     - 86.5 um2, 1.44% of the logic's 6,009 um2 (run r18)
+     - 86.5 um2, 1.44% of the logic's 5,989 um2 (run r19)
    * - Budget
      - at most 1.5% of the logic's cell area (about 90 um2), and the
        utilization goal of 55.5 to 56.5%
@@ -950,8 +959,8 @@ The half-pitch grid leaves no point more than 10.6 um from a grid point,
 and a cluster moves up to about 8 um from its point to clear the slice
 columns, so a register of the search, the report or the ring node lies
 within 20 um of a cluster (a two-gate detour of about 95 ps). Release 2.0
-reads 15.2 um and 15.0 um (run r18). The channels hold one cluster each,
+reads 15.2 um and 15.0 um (run r19). The channels hold one cluster each,
 at the foot of the 45 um above the read registers, so the SRAM enable
 registers at the top of a channel are the farthest from any cluster
-(49.5 um in r18), which the 60 um bound covers. They lie outside the units that
+(49.5 um in r19), which the 60 um bound covers. They lie outside the units that
 a fix is expected to touch.

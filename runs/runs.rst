@@ -280,4 +280,24 @@ not reached, so the figure does not exist yet.
      - 0
      - 0 beyond stock
      - 6,095.6
-     - r18_release_2_0.rst, release_2.0.txt
+     - r18_release_2_0.rst, r18_release_lines.txt
+   * - b6
+     - 7583771's tree and trim stages on b5's placement (equal content keys), 50ee336's stages from global route on
+     - through the views; the global route stage first stopped on one M2 cell of overflow (GRT-0116), which 50ee336 mends; ``make sign-off-run`` on b6: SIGNOFF PASS srsa: 31 passed; views committed in 6453cb1
+     - +28.4
+     - 0
+     - +10.0 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,075.7
+     - r19_release_2_0.rst
+   * - r19
+     - 50ee336 on a clean clone, fast-forwarded to d319c8d during the ECO stage and to cabdc37 for ``--release``
+     - ``make signoff SIGNOFF_FLAGS=--record RUN=r19`` from an empty build: SIGNOFF PASS srsa: 30 passed, every own script and negative test passing; then ``--release``: SIGNOFF PASS srsa: 31 passed. Release 2.0
+     - +28.4
+     - 0
+     - +10.0 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 6,075.7
+     - r19_release_2_0.rst, release_2.0.txt

@@ -5,73 +5,69 @@ It takes the beamspace spectra of one user terminal's four transmit ports,
 keeps each port's four strongest beams, correlates every candidate pair across
 ports, and reports on a 64-bit AXI4-Stream the largest set of ports and beams
 that can serve the user together. It is a flat ASAP7 block at 1.0625 GHz
-(941 ps) with eight `fakeram_256x128` SRAMs and about 43,900 placed cells,
+(941 ps) with eight `fakeram_256x128` SRAMs and about 43,700 placed cells,
 configured over the radio unit's register ring.
 
-![Placement of release 2.0, build b5, with the spare cells in red](runs/r18_spares.png)
+![Placement of release 2.0 (run r19), with the spare cells in red](runs/r19_spares.png)
 
 The block is at release 2.0, a new base that merges ECO 1 (the
 spread-limited flag in report beat 0 bit 47) into the sources, mends the
 register ring's reads in the first ring cycle of a core reset (review R33),
 and adds a field of 879 spare cells in 49 clusters, so that the next late
 fix can be made in metal and vias alone (the plan's Late changes and Spare
-cells sections). Release 2.0 is **not signed off**: run r18, the sign-off of build b5,
-failed on clock slew at TT at seven clock pins and on the FF hold goal
-(+2.9 ps against +5.6), and no `make signoff` from a clean clone was
-completed for it. Releases 1.0 to 1.2 are signed off and
+cells sections). Release 2.0 is signed off: run r19, a `make signoff` from
+a clean clone with an empty build folder, gave `SIGNOFF PASS`, and so did
+`--release` on the same build. Releases 1.0 to 1.2 are signed off too and
 are rebuilt from their commits as their sections say.
 
 ## Release 2.0
 
-Build b5 ran the flow of a26044b from an empty build folder in a working
-checkout: synthesis to detailed placement as build b4 made them (the same
-content keys, copied into b5's folder), and the tree stage and every stage
-after it in b5 itself. Run r18 ran `make sign-off-run SIGNOFF_FLAGS=--record`
-(that is, `signoff run signoff/srsa.toml -j 8 --record`) on b5 after
-`make views`, with b5's views committed (7f4a96c), and gave
+Run r19 ran `make signoff SIGNOFF_FLAGS=--record RUN=r19` on a clean clone
+of 50ee336 with `build/` linked to an empty folder, 8 threads, and built
+the block in 81 minutes to the GDS. During its ECO stage the clone was
+fast-forwarded to d319c8d, which adds the views of build b6 (the same flow
+in a working clone), ECO 1's scripts under `eco/eco1/` and a
+`signoff/pending` without rows; no file that a flow stage reads changed, so every stage
+kept its content key. It gave
 
-    SIGNOFF FAIL srsa (not signed off): 28 passed; failed: clocks, goals; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS srsa: 30 passed; not applicable: frozen, antenna, levels, record
 
-with these items failed:
+with every own script and negative test passing. With r19's
+`runs/signoff.csv` committed (cabdc37), `signoff run signoff/srsa.toml -j 8
+--release` on the same build gave
 
-    fail slew/func/TT: 91.724 ps (at most 60), u_search.decode[1].power[10]$_DFF_P_/CLK; 7 of 5441 pins over
-    fail slew/shift/TT: 91.724 ps (at most 60), u_search.decode[1].power[10]$_DFF_P_/CLK; 7 of 5441 pins over
-    fail hold_slack_func_FF_ns: 0.002903 (at least 0.0056)
-    fail hold_slack_shift_FF_ns: 0.002903 (at least 0.0056)
+    SIGNOFF PASS srsa: 31 passed; not applicable: frozen, antenna, levels
 
-The slew miss lies behind a pad of the leaf balancing (`clock_pad_103`, an
-`HB1xp67`) that drives six registers and one spare flop over 14.9 x 7.6 um.
-The hold miss is the ECO stage's: it makes one round a mode, and the route
-of its shift round left the worst FF hold at +2.9 ps, above zero but under
-the goal. `signoff/pending` lists the goal misses with their causes. The own
-steps were run beside and after the sign-off run, one make target each,
-not as one `make signoff`. Every one passed but `check-clocks`, whose SRAM
-clock lead at FF fell under zero for banks 0 and 1 (-6.1 ps); `check-negative`
-was not run on b5. Build b4,
-b5's predecessor, had passed every goal and every own script and negative
-test, and failed clock slew at 16 spare flop clock pins (122.6 ps), which
-b5's extra clock net repair was made for.
+The verdict lines are in `runs/release_2.0.txt` and the run record is
+`runs/r19_release_2_0.rst`, which also gives build b6 and the ECO trials
+e2a and e2b. Run r18 (`runs/r18_release_2_0.rst`,
+`runs/r18_release_lines.txt`) judged build b5 of the earlier flow, which
+failed clock slew and the FF hold goal, and run r17
+(`runs/r17_release_2_0.rst`, `runs/r17_release_lines.txt`) the candidate
+c4b0772, which missed the power goal and lacked the ring node's fix.
 
-A `make signoff` from a clean clone was started on a26044b and stopped
-within a minute, since it could not end within the session. The run record
-is `runs/r18_release_2_0.rst`, which also gives builds b4 and b5, and the
-verdict lines are in `runs/release_2.0.txt`. Run r17
-(`runs/r17_release_2_0.rst`, `runs/r17_release_lines.txt`) judged the
-earlier candidate c4b0772, which missed the power goal by 0.035 mW and
-lacked the ring node's fix.
+Release 2.0 is the commit that adds this section. The commits from 50ee336
+to it change views, records, documents, `signoff/pending`,
+`runs/signoff.csv` and `eco/eco1/`, and nothing that a flow stage reads.
+To rebuild release 2.0, check out that commit in a clean clone, link
+`build/` to an empty folder and run `make signoff` (about 2 hours 10
+minutes on 8 threads with the own steps). The views name the final stage's
+content key, 3ee12694 (in full in their first line), which follows from
+the sources alone, so the rebuilt views equal the committed ones.
 
-Release 2.0's views, written by `make views` into `build/flow/views/`:
+Release 2.0's views, written by `make views` in run r19 into
+`build/flow/views/`:
 
 | View | File | Size (bytes) | Committed |
 |---|---|---|---|
-| GDS (SRAMs as empty cells) | `srsa.gds` | 58,818,866 | no |
+| GDS (SRAMs as empty cells) | `srsa.gds` | 58,775,062 | no |
 | LEF | `srsa.lef` | 55,852 | `views/` |
-| Netlist | `srsa.v` | 5,169,533 | no |
-| Liberty at SS | `srsa_ss.lib` | 263,728 | `views/` |
-| Liberty at FF | `srsa_ff.lib` | 262,737 | `views/` |
-| SPEF | `srsa.spef` | 63,222,017 | no |
-| SDC, functional | `srsa_func.sdc` | 170,602 | no |
-| SDC, scan shift | `srsa_shift.sdc` | 153,783 | no |
+| Netlist | `srsa.v` | 5,152,471 | no |
+| Liberty at SS | `srsa_ss.lib` | 263,737 | `views/` |
+| Liberty at FF | `srsa_ff.lib` | 262,738 | `views/` |
+| SPEF | `srsa.spef` | 63,160,775 | no |
+| SDC, functional | `srsa_func.sdc` | 166,866 | no |
+| SDC, scan shift | `srsa_shift.sdc` | 157,791 | no |
 | Slice placement script | `slice_place.tcl` | 7,851 | no |
 | Scan chain table | `srsa_scan.tsv` | 442,511 | `views/` |
 | Spare table | `srsa_spares.tsv` | 85,202 | `views/` |
@@ -82,64 +78,59 @@ insertion delay, the chain lengths and the spare table.
 
 ### Targets and results
 
-Measured in run r18 by `signoff` unless the row names one of our scripts.
+Measured in run r19 by `signoff` unless the row names one of our scripts.
 
 | Target | Specification or goal | Measured | Met |
 |---|---|---|---|
-| Target | Specification or goal | Measured | Met |
-|---|---|---|---|
-| `signoff` on srsa | SIGNOFF PASS from one `make signoff` from a clean checkout, every own script and negative test passing | SIGNOFF FAIL on build b5 (clock slew, FF hold goal); `check-clocks` fails (SRAM lead); no clean-checkout run | no |
-| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +20.0 ps (func), +3,519 ps (shift at 10 ns) | yes |
-| Setup at SS, func (goal) | >= +13.2 ps | +20.0 ps | yes |
-| Hold at SS, TT and FF | slack >= 0 | +31.0 ps at SS, +20.3 ps at TT, +2.9 ps at FF, in both modes | yes |
-| Hold at FF, func and shift (goal) | >= +5.6 ps | +2.9 ps and +2.9 ps | no |
-| Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed; port skew 14.7 ps at SS (limit 47.1) | yes |
-| Slew, capacitance | Liberty limits | slew 269.8 ps at SS (limit 320), capacitance 18.4 fF at FF (limit 23.0) | yes |
-| Clock slew at TT | 60 ps | 91.7 ps, 7 of 5,441 clock pins over | no |
-| Clock skew over the `clk` registers (plan) | 60 ps at SS | 39.4 ps at SS, 24.5 ps at FF (`check-clocks`) | yes |
-| Clock insertion delay (plan) | under half the period at SS (470 ps) | 439.0 to 478.4 ps at the `clk` registers, mean 461.0 ps | yes (mean) |
-| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF | -6.1 to 28.8 ps; banks 0 and 1 under 0 at FF (`check-clocks` fails) | no |
-| Cell area, spares included (goal) | never above 6,135.5 um2 | 6,095.6 um2 | yes |
-| Logic cell area without spares | <= 6,050 um2 | 6,009.1 um2 (`check-spares`) | yes |
+| `signoff` on srsa | SIGNOFF PASS from one `make signoff` from a clean checkout, every own script and negative test passing | SIGNOFF PASS, 30 passed; `--release` 31 passed; every own step passed | yes |
+| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +28.4 ps (func), +3,503.9 ps (shift at 10 ns) | yes |
+| Setup at SS, func (goal) | >= +13.2 ps | +28.4 ps | yes |
+| Hold at SS, TT and FF | slack >= 0 | +18.1 ps at SS, +15.7 ps at TT, +10.0 ps at FF, in both modes | yes |
+| Hold at FF, func and shift (goal) | >= +5.6 ps | +10.0 ps and +10.0 ps | yes |
+| Ring, stream and scan port budgets | 4.5 ns, 376 ps, 470 ps, 5 ns | as constrained, every port timed; port skew 17.2 ps at SS (limit 47.1) | yes |
+| Slew, capacitance | Liberty limits | slew 281.5 ps at SS (limit 320), capacitance 18.5 fF at FF (limit 23.0) | yes |
+| Clock slew at TT | 60 ps | 32.6 ps | yes |
+| Clock skew over the `clk` registers (plan) | 60 ps at SS | 47.0 ps at SS, 25.4 ps at FF (`check-clocks`) | yes |
+| Clock insertion delay (plan) | under half the period at SS (470 ps) | 428.7 to 475.6 ps at the `clk` registers, mean 456.0 ps (`check-clocks`) | yes (mean) |
+| SRAM clock lead on its input registers (plan) | 0 to 60 ps at SS and FF, aim 30 to 40 | 36.5 to 51.9 ps at SS, 8.7 to 22.1 ps at FF (`check-clocks`) | yes |
+| Cell area, spares included (goal) | never above 6,135.5 um2 | 6,075.7 um2 | yes |
+| Logic cell area without spares | <= 6,050 um2 | 5,989.2 um2 (`check-spares`) | yes |
 | Spare area | <= 1.5% of the logic's cell area | 86.47 um2, 1.44% (`check-spares`) | yes |
 | Spare reach and delay cells (plan's bounds) | search and report within 20 um of a cluster with a `clk` flop, ring within 20 um of one with a `ring_clk` flop and 8 delay cells, every register within 60 um; 2 delay cells a cluster, 8 beside a `ring_clk` flop | 15.2, 15.0 and 49.5 um; 49 complete clusters, 140 delay cells (`check-spares`) | yes |
-| Workload power, spares included (goal) | <= 57.5 mW | 57.381 mW, of it 43.95 mW in the SRAMs (estimate) | yes |
-| Utilization (goal) | 55.5 to 56.5% | 56.2% | yes |
-| Hold cells | <= 3,000, <= 300 on scan links, spare delay cells not counted | 2,804, 288 (`hold-cells`) | yes |
+| Workload power, spares included (goal) | <= 57.5 mW | 57.362 mW, of it 43.95 mW in the SRAMs (estimate) | yes |
+| Utilization (goal) | 55.5 to 56.5% | 56.1% | yes |
+| Hold cells | <= 3,000, <= 300 on scan links, spare delay cells not counted | 2,625, 296 (`hold-cells`) | yes |
 | Boundary | LEF pins and outline equal to release 1.2's | equal (`check-boundary`) | yes |
 | Outline | 226.0 x 141.0 um, 1.6:1 within 0.5% | 226.0 x 141.0 um (1.603) | yes |
 | SLVT share | <= 25% of cells | 16.1% (`check-final`) | yes |
 | Scan | 16 chains within 10 flops, every functional flop on a chain | 16 of 337 to 341, 5,376 functional and 53 spare flops (`check-final`), shifted in simulation (`scan-sim`) | yes |
 | Bit slices on site after routing | >= 95% | 100.0% of 2,283 (`check-final`) | yes |
-| Static IR drop | <= 3% per rail | 0.38% VDD, 0.67% VSS | yes |
+| Static IR drop | <= 3% per rail | 0.40% VDD, 0.67% VSS | yes |
 | DRC, LVS, routing | clean | no marker beyond the stock blocks', LVS clean, no router marker | yes |
 | User interval (bench `workload`) | <= 5,500 cycles | 4,812 | yes |
 | Report latency (all bench runs) | <= 3,400 cycles | 2,809 at most | yes |
 | Coverage | 100% lines and branches | 100% and 100% | yes |
-| Stale shadow at a core reset (review R33) | STATUS, REPORTS and DROPPED consistent with core in reset at every ring edge | bench `reset_core` sweeps pass | yes |
+| Stale shadow at a core reset (review R33) | STATUS, REPORTS and DROPPED consistent with core in reset at every ring edge | bench `reset_core` sweeps pass, on the RTL and in sign-off's gate-level runs of the final netlist | yes |
 | Mutants (random draw) | 85% and 70% | 28 of 30 and 16 of 20, the survivors of run r03 | yes |
-| Placed cells | about 50,000 | 43,934 | |
+| Placed cells | about 50,000 | 43,729 | |
 
 What is open or not measured:
 
-- Release 2.0 is not signed off. Build b5 misses clock slew at TT at seven
-  pins behind one balancing pad, an `HB1xp67` driving seven sinks (the
-  balancing should pad such a group with a stronger cell or pad it pin by
-  pin), and the FF hold goal by 2.7 ps after the ECO stage's single shift
-  round (a second round, or a margin that covers the reroute, would close
-  it). Both need a new build from the tree stage on, and then a `make
-  signoff` from a clean clone, which this round did not reach.
-- `check-clocks` fails on b5: the SRAM clock lead of banks 0 and 1 at FF
-  is under zero (-6.1 ps at the least), against the plan's 0 to 60 ps; the
-  SRAM inputs still meet hold at FF in sign-off's timing. b4 passed it.
-- `check-negative` was not run on b5 (it passed on b4, whose checks are the
-  same scripts).
+- Hold cells on scan links stand at 296, four under the bound of 300.
+- The detailed route comes out about 68 ps short of setup at SS (-67.9 ps
+  against +15.6 ps at global route), and the ECO stage's repair closes it
+  (+28.4 ps). The loss was not traced.
+- `flow/eco.tcl` numbers four of its messages FLW-0150 to FLW-0153, which
+  `flow/final.tcl` also uses; the numbers stay until the next change to
+  the flow, since a change now would change the signed-off views' key.
 - The ring node keeps most of its hold cells on its data inputs, from
   `ring_clk`'s 200 ps hold uncertainty.
 - No metal-only trial fix was made on release 2.0, so the spare field's
   use (routing to the spare outputs, a ring fix's hold at FF) is derived in
-  the plan, not shown (review rows R23, R28 to R30).
-- The placed cell count, 43,934, is below the specification's "about
+  the plan, not shown (review rows R23, R28 to R30). Nine endpoints of the
+  search and the report have under 108 ps of setup slack, less than the
+  grid's detour takes (plan, Pitch and reach).
+- The placed cell count, 43,729, is below the specification's "about
   50,000" because `LANES = 2` builds to that size (the plan's Floorplan
   section).
 - The six survivors of the random mutant draw are those that run r03
