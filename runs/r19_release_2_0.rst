@@ -96,7 +96,9 @@ first run's folder, gave::
 
     SIGNOFF PASS srsa: 31 passed; not applicable: frozen, antenna, levels
 
-The verdict lines of both runs are in ``runs/release_2.0.txt``.
+The clone was then fast-forwarded to 7e2379c, which adds this record,
+and the same ``--release`` run gave the same line again. The verdict lines
+of the runs are in ``runs/release_2.0.txt``.
 
 The stages on the way
 ~~~~~~~~~~~~~~~~~~~~~

@@ -38,7 +38,8 @@ with every own script and negative test passing. With r19's
 
     SIGNOFF PASS srsa: 31 passed; not applicable: frozen, antenna, levels
 
-The verdict lines are in `runs/release_2.0.txt` and the run record is
+and gave the same line again at 7e2379c, the commit that adds r19's
+record. The verdict lines are in `runs/release_2.0.txt` and the run record is
 `runs/r19_release_2_0.rst`, which also gives build b6 and the ECO trials
 e2a and e2b. Run r18 (`runs/r18_release_2_0.rst`,
 `runs/r18_release_lines.txt`) judged build b5 of the earlier flow, which
