@@ -47,9 +47,10 @@ failed clock slew and the FF hold goal, and run r17
 (`runs/r17_release_2_0.rst`, `runs/r17_release_lines.txt`) the candidate
 c4b0772, which missed the power goal and lacked the ring node's fix.
 
-Release 2.0 is the commit that adds this section. The commits from 50ee336
-to it change views, records, documents, `signoff/pending`,
-`runs/signoff.csv` and `eco/eco1/`, and nothing that a flow stage reads.
+Release 2.0 is commit 7e2379c, which adds this section. The commits from
+50ee336 to it change views, records, documents, `signoff/pending`,
+`runs/signoff.csv` and `eco/eco1/`, and nothing that a flow stage reads;
+the commits after it change only this section and the record's lines.
 To rebuild release 2.0, check out that commit in a clean clone, link
 `build/` to an empty folder and run `make signoff` (about 2 hours 10
 minutes on 8 threads with the own steps). The views name the final stage's
